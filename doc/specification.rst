@@ -1,0 +1,382 @@
+Jabuticaba EPU specification
+============================
+
+The Jabuticaba EPU is the echo processor of an FMCW tank-level radar. It
+captures 16-bit ADC samples, 4,096 per chirp, averages 1 to 64 chirps, windows
+the average, runs a 4,096-point real FFT, turns the spectrum into a
+log-magnitude echo curve less a stored false-echo map, picks the echo and
+tracks its distance and rate from the phase of its bin. The curve is streamed
+to the host MCU, and the result record is read over the register ring.
+
+The chip is built in IHP SG13G2 with 76 pads, 12 SRAM macros and about 32,000
+standard cells. The core runs at 100 MHz. Ports, registers and the ring and
+stream formats are given in the interface specification (``interface.rst``).
+This document gives the processing, its arithmetic, the clocks and resets and
+the floorplan. The reference model (``model/epu_model.py``) follows it bit for
+bit.
+
+Measurement pass
+----------------
+
+A measurement is the sum of N consecutive chirps (N = ``SETUP.CHIRPS`` + 1,
+1 to 64). When the last sample of the last chirp has been accumulated, one
+pass turns the sum into a result while the first chirp of the next
+measurement is captured.
+
+=============  ================  ==============================================  ===============
+Step           Unit              Work                                            Core cycles
+=============  ================  ==============================================  ===============
+Capture        adc_capture,      framing after chirp_trig on adc_clk, 8-word     with the chirp
+               sample_fifo       Gray-pointer FIFO into core_clk
+Accumulate     accumulator       first chirp writes, later chirps read, add,     with the chirp
+                                 write
+Load           window_load       four window multiplies a cycle, writes FFT      1,024 + fill
+                                 pair 0
+FFT            fft_engine        11 radix-2 passes, one butterfly a cycle,       11 x (1,024 +
+                                 block floating point                            drain)
+Split and log  spectrum_post     split step, log magnitude, map, CURVE write     4,096 + fill
+Select         echo_select       threshold, first or largest echo,               about 20
+                                 interpolation
+Track          phase_tracker     CORDIC phase, phase step, alpha-beta update     about 30
+Report         sequencer, regs   result record, irq, echo stream start           a few
+=============  ================  ==============================================  ===============
+
+The pass takes about 16,700 cycles against the limit of 20,000, so every chirp
+gets a result with no averaging (a chirp at 20 MS/s lasts 20,480 core
+cycles). The split step spends two cycles a bin, because a bin and its partner
+can lie in one bank; this keeps its schedule fixed and still leaves 3,300
+cycles of margin.
+
+Number formats
+~~~~~~~~~~~~~~
+
+W is the FFT data width (``FFT_WIDTH``, 24). All shifts written ``>>>`` are
+arithmetic and round toward minus infinity. Every sum below is exact (no
+wrap) unless a width is given.
+
+=====================  ==================================================
+Quantity               Format
+=====================  ==================================================
+ADC sample x           16-bit two's complement
+ACC word S[n]          32-bit two's complement (at most 22 bits used)
+Window w[n]            16-bit unsigned, w / 65536
+Twiddle C[m], S[m]     16-bit unsigned, value / 65536
+FFT point              W-bit two's complement real and imaginary parts
+Curve L, M, MAP        16-bit unsigned, 1/256 of log2 of power
+Phase                  16-bit, 1/65536 of a turn
+Peak position P        20-bit unsigned, 1/256 of a bin
+Distance D             32-bit unsigned, 1/65536 of a bin
+Rate V                 32-bit two's complement, 1/65536 of a bin a measurement
+=====================  ==================================================
+
+One curve unit is 10 log10(2) / 256 = 0.01176 dB.
+
+Accumulate
+~~~~~~~~~~
+
+Sample n (0 to 4095) of chirp c of a measurement is added into
+S[n] = sum of x_c[n]. The first chirp writes S[n] = x_0[n] (sign-extended),
+so no clear is needed. S[n] is kept in ACC bank n mod 4 at address n / 4.
+
+Load
+~~~~
+
+The FFT input is the complex sequence z[i] = x[2i] + j x[2i+1], i = 0 to
+2047, of windowed sums. The window is symmetric, w[n] = w[4095 - n], so only
+w[0] to w[2047] are stored: WIN word k holds w[2k] in bits 15:0 and w[2k+1] in
+bits 31:16.
+
+Load cycle k (0 to 1023) reads S[2k], S[2k+1], S[4094-2k] and S[4095-2k] (one
+from each ACC bank) and WIN word k, and writes two points::
+
+    z[k].re      = (S[2k]      * w[2k])   >>> (38 - W)
+    z[k].im      = (S[2k+1]    * w[2k+1]) >>> (38 - W)
+    z[2047-k].re = (S[4094-2k] * w[2k+1]) >>> (38 - W)
+    z[2047-k].im = (S[4095-2k] * w[2k])   >>> (38 - W)
+
+Products are 38-bit signed. Load also records the block shift of its output
+for the first FFT pass (see block floating point below).
+
+FFT
+~~~
+
+The FFT is a 2,048-point radix-2 decimation-in-frequency transform with
+natural-order input and bit-reversed output, computed in place between two
+pairs of banks. Pair 0 is banks 0 and 1, pair 1 is banks 2 and 3. Point i
+(11 bits) of a pair lies in bank parity(i) of that pair (the XOR of the bits
+of i) at address i >> 1. Load writes pair 0. Pass p (1 to 11) reads pair
+(p - 1) mod 2 and writes the other pair, so pass 11 leaves its result in
+pair 1.
+
+Pass p works on span h = 2^s with s = 11 - p. Butterfly b (0 to 1023) takes
+points i and i + h, where i = ((b >> s) << (s + 1)) | (b & (h - 1)), and the
+twiddle exponent e = (b & (h - 1)) << (10 - s)::
+
+    a' = a >>> sh_p,   b' = b >>> sh_p          (real and imaginary parts)
+    top    = a' + b'
+    d      = a' - b'
+    bottom.re = (d.re * c + d.im * s) >>> 16
+    bottom.im = (d.im * c - d.re * s) >>> 16
+
+top is written to point i and bottom to point i + h. (c, s) is
+(cos, sin) of 2 pi t / 4096 with t = 2e, taken from the twiddle table as
+given under Twiddles. The order of butterflies within a pass does not change
+the result.
+
+Block floating point. The shift sh_p of pass p (0, 1 or 2) is set by the
+largest output of the step before it (Load for p = 1, pass p - 1 otherwise).
+For a W-bit value v, big2(v) is true when bits W-1 and W-2 differ, and big3(v)
+when bits W-1, W-2 and W-3 are not all equal. sh_p is 2 if big2 holds for any
+real or imaginary part of that step's 2,048 outputs, else 1 if big3 holds for
+any, else 0. Every pass input then lies in [-2^(W-3), 2^(W-3)), so no
+butterfly output overflows. The block exponent is E = sh_1 + ... + sh_11.
+The output of pass 11 is not shifted.
+
+After pass 11, the point at storage index i of pair 1 is Z[br(i)], where br
+reverses the 11 bits.
+
+Twiddles
+~~~~~~~~
+
+TWID word m (0 to 1023) holds C[m] in bits 15:0 and S[m] in bits 31:16, with
+C[m] = min(65535, round(65536 cos(2 pi m / 4096))) and
+S[m] = round(65536 sin(2 pi m / 4096)). The host loads this table, and the
+hardware uses what it holds. For t in 0 to 2047, q = t >> 10 and
+m = t & 1023 give the 17-bit signed pair::
+
+    q = 0:  c = C[m],   s = S[m]
+    q = 1:  c = -S[m],  s = C[m]
+
+Split step and log magnitude
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Bins k = 0 to 2047 are computed in natural order. With k' = (2048 - k) mod
+2048 and (c, s) the twiddle pair for t = k::
+
+    Fe.re = Z[k].re + Z[k'].re       Fe.im = Z[k].im - Z[k'].im
+    Fo.re = Z[k].re - Z[k'].re       Fo.im = Z[k].im + Z[k'].im
+    t.re  = (c * Fo.im - s * Fo.re) >>> 16
+    t.im  = (c * Fo.re + s * Fo.im) >>> 16
+    X.re  = (Fe.re + t.re) >>> 1
+    X.im  = (Fe.im - t.im) >>> 1
+
+X is the real FFT bin of the windowed input scaled by 2^-E. The power
+P2 = X.re^2 + X.im^2 is exact. Its log is::
+
+    P2 = 0:  Lraw = 0
+    else:    p  = position of the leading one of P2
+             f8 = the 8 bits below the leading one (zeros below bit 0)
+             Lraw = 256 p + f8 + CORR[f8 >> 4]
+
+    CORR = 3, 9, 14, 17, 20, 21, 22, 22, 21, 20, 18, 16, 13, 10, 6, 2
+
+CORR[j] is round(256 log2(1 + (j + 0.5)/16) - 256 (j + 0.5)/16). The curve of
+the average is then::
+
+    L = clamp(Lraw + 512 E - 512 (W - 22) - LOGN[N], 0, 65535)
+    LOGN[N] = round(512 log2 N)
+
+so a scene measured with any N gives the same curve within the rounding of
+the log step. The mapped curve is M = max(0, L - MAP[k]) when ``CTRL.MAP_EN``
+is set, else M = L. MAP word j holds the bins 2j (bits 15:0) and 2j + 1
+(bits 31:16), and CURVE word j holds M[2j] and M[2j+1] the same way.
+
+Echo selection
+~~~~~~~~~~~~~~
+
+Selection works on M. Bin k is a candidate when M[k] >= THRESHOLD,
+M[k] >= M[k-1] and M[k] > M[k+1], with M[-1] = M[2048] = 0. In first-echo
+mode (``CTRL.LARGEST`` = 0) the echo is the candidate of lowest k. In
+largest-echo mode it is the candidate of largest M, the lowest k on a tie.
+With no candidate the measurement has no echo.
+
+The peak is interpolated on the unmapped curve L, because the map bends a
+peak that sits on the flank of a stored false echo. With a = L[k-1],
+b = L[k] and c = L[k+1]::
+
+    if 0 < k < 2047 and b >= a and b >= c and (b > a or b > c):
+        num   = a - c
+        den   = 2b - a - c                          (den > 0, |num| <= den)
+        delta = sign(num) * floor(128 |num| / den)  (-128 to 128)
+    else:
+        delta = 0
+    P = 256 k + delta
+
+The condition keeps the offset within half a bin and the divisor above zero.
+On the flank of a false echo, where b is not the local maximum of L, the
+offset is zero.
+
+Phase tracker
+~~~~~~~~~~~~~
+
+The phase of the chosen bin is found by CORDIC in vectoring mode on
+(x, y) = (X.re, X.im), in 14 iterations::
+
+    phi = 0
+    if x < 0:  x, y, phi = -x, -y, 32768
+    for i in 0 .. 13:
+        if y >= 0:  x, y, phi = x + (y >>> i), y - (x >>> i), phi + A[i]
+        else:       x, y, phi = x - (y >>> i), y + (x >>> i), phi - A[i]
+    phi = phi mod 65536
+
+    A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1
+
+A[i] is round(65536 atan(2^-i) / (2 pi)). The symmetric window turns the
+phase of bin k by -pi k 4095/4096, so the phase is referred to the window
+centre by phi_c = (phi + 32760 k) mod 65536. Without this the phase step
+jumps by about pi whenever the chosen bin changes by one.
+
+The tracker keeps D, V, the last bin k_prev, the last phase phi_prev and a
+flag that says they are valid. For a measurement with an echo::
+
+    if not valid or |k - k_prev| > 1:           (seed)
+        D = 256 P,  V = 0,  dphi = 0
+    else:
+        dphi = (phi_c - phi_prev) as a 16-bit signed value
+        dd   = (dphi * PHASE_SCALE) >>> 16
+        r    = clamp(dd - V, -32768, 32767)
+        D    = (D + V + ((ALPHA * r) >>> 16)) mod 2^32
+        V    = (V + ((BETA * r) >>> 16)) mod 2^32
+    k_prev = k,  phi_prev = phi_c,  valid = 1
+
+PHASE_SCALE is the bin shift per turn of phase, B / f0 in units of 1/65536
+(B the sweep bandwidth, f0 the centre frequency). ALPHA and BETA are unsigned
+gains in units of 1/65536. A measurement with no echo leaves D and V as they
+are and clears the flag, so the next echo seeds.
+
+The recurrence (phase-step wrap, 16x16 gain multiply, state add) takes
+exactly two core cycles an update with no multicycle exception. Cycle one
+ends with the gain products reduced to carry-save form in registers, and
+cycle two merges them with the state in one 3:2 stage and one adder.
+
+Hazards and their rules
+~~~~~~~~~~~~~~~~~~~~~~~
+
+- A pass step starts only once the previous step's last write has reached the
+  banks. The sequencer waits for each unit's done pulse, which comes after
+  its last write.
+- After a measurement completes, the accumulator takes no word of the next
+  chirp from the FIFO until Load's first read has been issued, because Load's
+  first cycle reads address 0 of every ACC bank, which the next chirp's first
+  write would change. From its second cycle on Load stays ahead (four samples
+  a cycle against one every five cycles). Ports A and B of an ACC macro never
+  address one word in one cycle; an assertion in the ACC wrapper checks it.
+- The setup (N, threshold, mode, map enable, phase scale and gains) is
+  latched at each measurement's first sample, and that copy is handed to the
+  pass when the measurement completes. A setup write during a pass therefore
+  takes effect from the next measurement that starts after it.
+- A table write (WIN, TWID or MAP) or table read while a pass runs is
+  dropped, and ``STATUS.TABLE_BUSY`` is set. The host loads tables with
+  ``CTRL.ENABLE`` clear and no pass running (``STATUS.PASS_BUSY`` clear).
+- CURVE is written by the split step while the echo stream and the ring may
+  read it. The pass write has priority, then the stream, then the ring. A
+  ring read of a word that the pass is rewriting returns the old or the new
+  word; the order is free.
+- The echo stream of measurement m runs while pass m+1 starts. It ends about
+  4,100 cycles after pass m, long before pass m+1 reaches its split step.
+
+Throughput
+~~~~~~~~~~
+
+=======================  =============
+Step                     Core cycles
+=======================  =============
+Start and Load           1,024 + 8
+11 FFT passes            11 x (1,024 + 12)
+Split, log, map          4,096 + 16
+Select, track, report    about 60
+Total                    about 16,600
+=======================  =============
+
+``FIGURE measurement_cycles N`` in the testbench is the longest time seen
+from the last accumulated sample (the last ADC sample of the measurement at
+the pins) to the result record (irq), in core cycles. The limit is 20,000.
+
+Clocks
+------
+
+=========  ===============================  ==============  =========================
+Clock      Source                           Period          Registers
+=========  ===============================  ==============  =========================
+core_clk   pad at the south-west corner     10 ns (func),   processing, memories,
+                                            50 ns (shift)   registers
+adc_clk    west pad, with the ADC data      50 ns           ADC input, framing, FIFO
+                                                            write side
+ring_clk   north pad                        40 ns           ring serial port
+echo_div   core_clk divided by two in the   20 ns           echo output registers
+           clock wrapper
+echo_clk   generated on the echo_clk port   20 ns           forwarded to the host
+           by a falling-edge core_clk
+           register
+=========  ===============================  ==============  =========================
+
+The three pad clocks are asynchronous to each other. echo_div and echo_clk
+are synchronous to core_clk. echo_clk rises 5 ns before each data change at
+the pads, so the host's rising-edge capture falls 15 ns into the 20 ns data
+window.
+
+Crossings:
+
+- The sample FIFO: 8 words of 17 bits (start-of-chirp bit and sample), Gray
+  pointers through two-flop synchronisers, data words qualified by them.
+- The ring: a toggle handshake per 32-bit word between ring_clk and core_clk,
+  with the word held stable until it is acknowledged.
+- Single-bit status and soft-reset requests through two-flop synchronisers.
+
+Resets
+------
+
+rst_n resets the whole chip. It asserts at once and is released by a
+two-flop synchroniser in each domain. It must be held low for at least 200 ns
+(four cycles of adc_clk, the slowest clock); every pipeline and handshake is
+cleared by its asynchronous assertion, and the release needs two cycles of
+each domain's clock. rst_n does not clear the SRAMs. Because rst_n can assert
+within a macro's setup window, the tables must be loaded again after rst_n.
+
+The ring can also reset one domain's logic alone, through two bits of CTRL.
+Each is held as long as the bit is set, so its shortest length is one ring
+frame (48 ring_clk cycles, 1.92 us), far more than the synchronisers need.
+
+=============  =====================================================  =========================
+Reset          Clears                                                 Keeps
+=============  =====================================================  =========================
+rst_n          every register of every domain                         SRAM contents (not valid)
+CTRL.PROC_RST  sequencer, accumulator, Load, FFT, split, selection,   register file, result
+               tracker state, echo stream, both FIFO halves           record, status, tables,
+                                                                      ring handshake
+CTRL.CAP_RST   ADC framing, both FIFO halves, the measurement being   everything on core_clk
+               accumulated (a pass already running finishes)         but the accumulator count
+ring_sel low   the ring port's frame state (at the next ring_clk      all else
+               edge)
+=============  =====================================================  =========================
+
+The soft resets are synchronous clears in the core domain. Registers that
+drive SRAM pins are cleared synchronously, so the tables survive both soft
+resets. Either soft reset clears both FIFO halves: the write half through a
+synchroniser into adc_clk, and the core takes no word until both halves have
+been released. A capture reset also aborts the measurement being
+accumulated, so the next start-of-chirp word begins a new measurement and
+writes instead of adding.
+
+No port accepts a transfer while the logic behind it is in reset. A ring
+transfer that reaches processing logic held in its soft reset (a table
+access) completes on the ring without effect and sets ``STATUS.RESET_DROP``.
+Register accesses always complete, so CTRL can release the reset. The core
+half of the ring handshake is reset by rst_n only, so no word is executed
+twice when a soft reset ends.
+
+Modes
+-----
+
+======  ===============================  ========================  ==============
+Mode    Clocks                           Held by case analysis     Purpose
+======  ===============================  ========================  ==============
+func    all five                         test_mode 0, scan_en 0    the function
+shift   core_clk at 50 ns on every       test_mode 1               scan shift and
+        register                                                   capture
+======  ===============================  ========================  ==============
+
+In test mode the clock wrapper puts the adc_clk, ring_clk and echo_div
+registers on core_clk, the reset synchronisers are bypassed, and the clock
+gates open on scan_en. Four scan chains run from scan_in[3:0] to
+scan_out[3:0].
