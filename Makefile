@@ -1,0 +1,172 @@
+# Jabuticaba EPU build
+TOP := epu_chip
+BUILD := build
+THREADS ?= 4
+MUTANTS ?= 0
+
+SHELL := /bin/bash
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+# KIT VIEWS
+KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
+  RM_IHPSG13_1P_1024x32_c2_bm_bist
+LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
+LEF_TECH := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+
+# SOURCES
+RTL_FILES := $(shell grep -v '^\#' rtl/files.f)
+SDC_FUNC := constraints/$(TOP).func.sdc
+SDC_SHIFT := constraints/$(TOP).shift.sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+
+.PHONY: all synth eqcheck ci clean files check-files flow-checks FORCE
+all: synth
+
+include tools/tools.mk
+
+# INPUT HASHES
+# A result depends on the hash file of its inputs, which is rewritten only
+# when the content of the inputs or the tool versions change. A stage is
+# then redone for a change of content, never for a change of date.
+# $(call input_hash,HASH_FILE,INPUT_FILES)
+define input_hash
+	@mkdir -p $(dir $(1))
+	@{ sha256sum $(2) && echo '$(TOOL_VERSIONS)'; } > $(1).new
+	@if cmp -s $(1).new $(1); then rm $(1).new; else mv $(1).new $(1); fi
+endef
+
+# FILE LIST
+# rtl/files.f names every committed RTL file, the package first.
+files:
+	@{ echo rtl/epu_pkg.sv; git ls-files 'rtl/*.sv' | grep -vx rtl/epu_pkg.sv; } > rtl/files.f
+
+check-files:
+	@diff <({ echo rtl/epu_pkg.sv; git ls-files 'rtl/*.sv' | grep -vx rtl/epu_pkg.sv; }) rtl/files.f \
+	  || { echo "rtl/files.f is out of date: run make files"; exit 1; }
+
+# SYNTHESIS
+SYNTH_DIR := $(BUILD)/synth
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SYNTH_INPUTS := rtl/files.f $(RTL_FILES) $(SDC_FUNC) $(SYNTH_SCRIPT) tools/tools.mk \
+  $(LIB_SLOW) $(LEF_TECH)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(SYNTH_INPUTS))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	$(synth_command)
+	@cat $(SYNTH_DIR)/counts
+
+# FLOOR PLAN AND PLACEMENT
+PLACE_DEF := $(BUILD)/place/$(TOP).def
+
+ifneq ($(wildcard flow/flow.mk),)
+include flow/flow.mk
+else
+floorplan place:
+	@echo "flow/flow.mk is missing, so there is no layout flow yet"; exit 1
+endif
+
+# LAYOUT CHECKS
+# The checks also write the placed netlist, which the equivalence check reads.
+FLOW_CHECKS_DIR := $(BUILD)/place/checks
+FLOW_CHECKS_INPUTS := $(PLACE_DEF) $(SDC_FUNC) scripts/ci_flow_checks.tcl tools/tools.mk
+
+flow-checks: $(FLOW_CHECKS_DIR)/passed
+
+$(FLOW_CHECKS_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(FLOW_CHECKS_INPUTS))
+
+$(FLOW_CHECKS_DIR)/passed: $(FLOW_CHECKS_DIR)/inputs.sha256
+	rm -f $@
+	$(flow_checks_command)
+	touch $@
+
+$(FLOW_CHECKS_DIR)/$(TOP).v: $(FLOW_CHECKS_DIR)/passed
+
+# EQUIVALENCE
+# The synthesized netlist is checked with scan_en free. The placed netlist
+# carries the scan chains, so scan_en is held at 0 and scan_out is left out.
+EQCHECK_STAGE ?= synth
+EQ_DIR := $(BUILD)/eqcheck/$(EQCHECK_STAGE)
+ifeq ($(EQCHECK_STAGE),synth)
+EQ_NETLIST := $(SYNTH_NETLIST)
+EQCHECK_CONSTANTS :=
+EQCHECK_REMOVE_PORTS :=
+else ifeq ($(EQCHECK_STAGE),place)
+EQ_NETLIST := $(FLOW_CHECKS_DIR)/$(TOP).v
+EQCHECK_CONSTANTS := scan_en: 0
+EQCHECK_REMOVE_PORTS := scan_out
+else
+$(error EQCHECK_STAGE is synth or place)
+endif
+EQ_INPUTS := $(EQ_NETLIST) rtl/files.f $(RTL_FILES) $(EQCHECK_JOB) tools/tools.mk $(LIB_SLOW)
+
+eqcheck: $(EQ_DIR)/passed
+
+$(EQ_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(EQ_INPUTS))
+
+$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST)
+	rm -rf $(EQ_DIR)/in $@
+	mkdir -p $(EQ_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(if $(EQCHECK_REMOVE_PORTS),$(call remove_ports,$(EQ_NETLIST),$(EQ_DIR)/in/net.v),cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
+	$(eqcheck_reference)
+	$(eqcheck_job)
+	$(eqcheck_run)
+	touch $@
+
+# Turns the named output ports of the top into plain wires.
+# $(call remove_ports,NETLIST,COPY)
+define remove_ports
+	awk -v ports='$(EQCHECK_REMOVE_PORTS)' -f tools/remove_ports.awk $(1) > $(2)
+endef
+
+# CONTINUOUS INTEGRATION
+# Each step runs even when an earlier one failed, and the summary counts them.
+CI_STEPS := check-files bench $(if $(filter 1,$(MUTANTS)),mutants) place flow-checks \
+  eqcheck-place early $(if $(wildcard scripts/check_floorplan.*),floorplan-check)
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "=== $$step"; \
+	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
+
+ci-check-files: check-files
+
+ci-bench:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
+
+ci-mutants:
+	signoff run $(SIGNOFF_CONFIG) --only mutants
+
+ci-place: place
+
+ci-flow-checks: flow-checks
+
+ci-eqcheck-place:
+	$(MAKE) --no-print-directory eqcheck EQCHECK_STAGE=place
+
+ci-early: $(PLACE_DEF)
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
+
+ci-floorplan-check:
+	$(floorplan_check_command)
+
+# CLEAN
+clean:
+	rm -rf $(SYNTH_DIR) $(BUILD)/eqcheck $(BUILD)/place $(BUILD)/floorplan $(BUILD)/signoff
+
+FORCE:
