@@ -3,8 +3,6 @@ package epu_pkg;
 
   // SIZES
   localparam int FFT_WIDTH = 24;
-  localparam int SAMPLES = 4096;
-  localparam int POINTS = 2048;
 
   // REGISTER ADDRESSES
   localparam logic [6:0] REG_ID = 7'h00;

@@ -1,4 +1,4 @@
-// Behavioural models of the kit cells that the RTL instantiates, for local simulation.
+// Behavioural models of the kit cells and pads that the RTL instantiates, for local simulation.
 module sg13g2_slgcp_1 (
   input  logic CLK,
   input  logic GATE,
@@ -27,4 +27,62 @@ module sg13g2_mux2_1 (
 
   assign X = S ? A1 : A0;
 
+endmodule
+
+module sg13g2_IOPadIn (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss,
+  input  wire pad,
+  output wire p2c
+);
+
+  assign p2c = pad;
+
+endmodule
+
+module sg13g2_IOPadOut16mA (
+  inout  wire iovdd,
+  inout  wire iovss,
+  inout  wire vdd,
+  inout  wire vss,
+  output wire pad,
+  input  wire c2p
+);
+
+  assign pad = c2p;
+
+endmodule
+
+module sg13g2_IOPadVdd (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+endmodule
+
+module sg13g2_IOPadVss (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+endmodule
+
+module sg13g2_IOPadIOVdd (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
+endmodule
+
+module sg13g2_IOPadIOVss (
+  inout wire iovdd,
+  inout wire iovss,
+  inout wire vdd,
+  inout wire vss
+);
 endmodule
