@@ -168,8 +168,9 @@ to one measurement even when a new record arrives between them. A host
 reads RES_INFO first, then the words it needs. The measurement number counts
 results from 0 after rst_n.
 
-For a measurement with no echo, ECHO is 0, D and V are the tracker's
-unchanged state, and RES_PEAK, RES_LEVEL and RES_PHASE are 0.
+For a measurement with no echo, ECHO and SEEDED are 0, E is given, D and V
+are the tracker's unchanged state, and RES_PEAK, RES_LEVEL and RES_PHASE
+are 0.
 
 Table access
 ~~~~~~~~~~~~

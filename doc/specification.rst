@@ -140,7 +140,7 @@ Twiddles
 
 TWID word m (0 to 1023) holds C[m] in bits 15:0 and S[m] in bits 31:16, with
 C[m] = min(65535, round(65536 cos(2 pi m / 4096))) and
-S[m] = round(65536 sin(2 pi m / 4096)). The host loads this table, and the
+S[m] = min(65535, round(65536 sin(2 pi m / 4096))). The host loads this table, and the
 hardware uses what it holds. For t in 0 to 2047, q = t >> 10 and
 m = t & 1023 give the 17-bit signed pair::
 
@@ -195,7 +195,7 @@ peak that sits on the flank of a stored false echo. With a = L[k-1],
 b = L[k] and c = L[k+1]::
 
     if 0 < k < 2047 and b >= a and b >= c and (b > a or b > c):
-        num   = a - c
+        num   = c - a
         den   = 2b - a - c                          (den > 0, |num| <= den)
         delta = sign(num) * floor(128 |num| / den)  (-128 to 128)
     else:
@@ -226,28 +226,35 @@ phase of bin k by -pi k 4095/4096, so the phase is referred to the window
 centre by phi_c = (phi + 32760 k) mod 65536. Without this the phase step
 jumps by about pi whenever the chosen bin changes by one.
 
-The tracker keeps D, V, the last bin k_prev, the last phase phi_prev and a
-flag that says they are valid. For a measurement with an echo::
+The tracker keeps D, V, the phase-integrated distance U, the last bin
+k_prev, the last phase phi_prev and a flag that says they are valid. U is
+the distance that the phase steps alone give since the last seed, and the
+alpha-beta filter follows it, so a target moving at a steady rate is
+tracked with no lasting lag. For a measurement with an echo::
 
     if not valid or |k - k_prev| > 1:           (seed)
-        D = 256 P,  V = 0,  dphi = 0
+        D = U = 256 P,  V = 0,  dphi = 0
     else:
         dphi = (phi_c - phi_prev) as a 16-bit signed value
         dd   = (dphi * PHASE_SCALE) >>> 16
-        r    = clamp(dd - V, -32768, 32767)
+        U    = (U + dd) mod 2^32
+        r    = clamp((U - D - V) as a 32-bit signed value, -32768, 32767)
         D    = (D + V + ((ALPHA * r) >>> 16)) mod 2^32
         V    = (V + ((BETA * r) >>> 16)) mod 2^32
     k_prev = k,  phi_prev = phi_c,  valid = 1
 
 PHASE_SCALE is the bin shift per turn of phase, B / f0 in units of 1/65536
 (B the sweep bandwidth, f0 the centre frequency). ALPHA and BETA are unsigned
-gains in units of 1/65536. A measurement with no echo leaves D and V as they
-are and clears the flag, so the next echo seeds.
+gains in units of 1/65536. A measurement with no echo leaves D, V and U as
+they are and clears the flag, so the next echo seeds. Its record has ECHO
+and SEEDED clear and still gives E.
 
 The recurrence (phase-step wrap, 16x16 gain multiply, state add) takes
 exactly two core cycles an update with no multicycle exception. Cycle one
 ends with the gain products reduced to carry-save form in registers, and
-cycle two merges them with the state in one 3:2 stage and one adder.
+cycle two merges them with the state in one 3:2 stage and one adder. The
+phase step, dd, U and r are formed in the cycles before, from registered
+values.
 
 Hazards and their rules
 ~~~~~~~~~~~~~~~~~~~~~~~

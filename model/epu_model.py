@@ -335,6 +335,7 @@ class Setup:
 class Tracker:
     distance: int = 0
     rate: int = 0
+    unwrapped: int = 0
     last_bin: int = 0
     last_phase: int = 0
     valid: bool = False
@@ -346,13 +347,16 @@ class Tracker:
 
         if not self.valid or abs(k - self.last_bin) > 1:
             self.distance = 256 * position
+            self.unwrapped = 256 * position
             self.rate = 0
             step = 0
             seeded = True
         else:
             step = to_signed(phase - self.last_phase, 16)
             moved = (step * setup.phase_scale) >> 16
-            error = clamp(moved - to_signed(self.rate, 32), -32768, 32767)
+            self.unwrapped = (self.unwrapped + moved) % (1 << 32)
+            predicted = self.distance + self.rate
+            error = clamp(to_signed(self.unwrapped - predicted, 32), -32768, 32767)
             self.distance = (self.distance + self.rate + ((setup.alpha * error) >> 16)) % (1 << 32)
             self.rate = (self.rate + ((setup.beta * error) >> 16)) % (1 << 32)
             seeded = False

@@ -227,7 +227,7 @@ def sweep():
               for position in positions]
     threshold = round(noise_floor(noise_rms)) + curve_units(25)
     setup = standard_setup(gauge, 1, threshold, model.CTRL_LARGEST | model.CTRL_STREAM_EN,
-                           alpha=32768, beta=32768)
+                           alpha=49152, beta=32768)
     return Scene("sweep", chirps, setup, 8, truth={"echo": positions, "rate": 0.3})
 
 
