@@ -56,14 +56,18 @@ report_check_types > $out/check_types.rpt
 
 # CELL COUNTS
 # Buffers and ties are counted apart, as layout adds and removes them freely.
-# Units are the second level of the hierarchy (u_core.u_fft); pads and the
-# glue at the top count under their first level.
+# A unit is the second level of the hierarchy (u_core.u_fft). Registers,
+# macros and pads carry their instance path; a logic cell, whose name
+# synthesis makes up, counts for the unit of the first register or macro
+# whose input cone holds it, and for the top if none does.
+set kinds {combinational register buffer tie pad macro}
 set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
 }
-set totals {}
-set units {}
+
+set kind_of {}
+set unit_of {}
 foreach cell [get_cells *] {
   set name [get_full_name $cell]
   set master [get_property $cell ref_name]
@@ -80,24 +84,46 @@ foreach cell [get_cells *] {
   } else {
     set kind combinational
   }
+  dict set kind_of $name $kind
   set path [split $name .]
-  if {[llength $path] > 2 && [string match u_* [lindex $path 1]]} {
-    set unit [join [lrange $path 0 1] .]
-  } elseif {[llength $path] > 1} {
-    set unit [lindex $path 0]
-  } else {
-    set unit (top)
+  if {$kind eq "pad"} {
+    dict set unit_of $name pads
+  } elseif {[llength $path] > 2} {
+    dict set unit_of $name [join [lrange $path 0 1] .]
+  } elseif {[llength $path] == 2} {
+    dict set unit_of $name [lindex $path 0]
+  }
+}
+
+foreach cell [get_cells *] {
+  set name [get_full_name $cell]
+  if {[dict get $kind_of $name] ni {register macro} || ![dict exists $unit_of $name]} continue
+  set inputs [get_pins -of_objects $cell -filter "direction == input"]
+  if {[llength $inputs] == 0} continue
+  foreach source [get_fanin -to $inputs -only_cells] {
+    set source_name [get_full_name $source]
+    if {![dict exists $unit_of $source_name]} {
+      dict set unit_of $source_name [dict get $unit_of $name]
+    }
+  }
+}
+
+set totals {}
+set units {}
+dict for {name kind} $kind_of {
+  set unit (top)
+  if {[dict exists $unit_of $name]} {
+    set unit [dict get $unit_of $name]
   }
   dict incr totals $kind
-  dict incr units $unit
   dict incr units "$unit $kind"
-}
-set kinds {combinational register buffer tie pad macro}
-foreach kind $kinds {
-  if {![dict exists $totals $kind]} { dict set totals $kind 0 }
+  dict set unit_names $unit 1
 }
 set all 0
 foreach kind $kinds {
+  if {![dict exists $totals $kind]} {
+    dict set totals $kind 0
+  }
   incr all [dict get $totals $kind]
 }
 
@@ -111,12 +137,14 @@ close $counts
 
 set table [open $out/units.tsv w]
 puts $table [join [list unit all_cells logic_cells {*}$kinds] \t]
-foreach unit [lsort [lsearch -all -inline -not [dict keys $units] "* *"]] {
+foreach unit [lsort [dict keys $unit_names]] {
   set row {}
+  set count 0
   foreach kind $kinds {
-    lappend row [expr {[dict exists $units "$unit $kind"] ? [dict get $units "$unit $kind"] : 0}]
+    set number [expr {[dict exists $units "$unit $kind"] ? [dict get $units "$unit $kind"] : 0}]
+    lappend row $number
+    incr count $number
   }
-  set count [dict get $units $unit]
   set logic [expr {$count - [lindex $row 2] - [lindex $row 3]}]
   puts $table [join [list $unit $count $logic {*}$row] \t]
 }
