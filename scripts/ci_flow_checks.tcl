@@ -79,28 +79,54 @@ puts "netlist $out_dir/$design.v, without [join $empty_masters {, }]"
 # without a word.
 set unmatched {}
 set exceptions {}
+set sdc_text [split [read [set channel [open $sdc]]] \n]
+close $channel
+proc sdc_line {} {
+  for {set level [info frame]} {$level > 0} {incr level -1} {
+    set frame [info frame $level]
+    if {[dict exists $frame file] && [dict get $frame file] eq [file normalize $::sdc]} {
+      set line [dict get $frame line]
+      return "line $line: [string trim [lindex $::sdc_text [expr {$line - 1}]]]"
+    }
+  }
+  return "?"
+}
 foreach command {get_ports get_pins get_cells get_nets get_clocks} {
   rename $command ::checks_$command
   proc $command {args} [string map [list @COMMAND@ $command] {
-    set found [::checks_@COMMAND@ {*}$args]
-    if {[llength $found] == 0 && "-quiet" ni $args} {
-      set frame [info frame -1]
-      set place [expr {[dict exists $frame line] ? "line [dict get $frame line]" : "?"}]
-      lappend ::unmatched "$place: @COMMAND@ $args"
+    set options {}
+    set patterns {}
+    for {set i 0} {$i < [llength $args]} {incr i} {
+      set word [lindex $args $i]
+      if {$word in {-filter -of_objects}} {
+        lappend options $word [lindex $args [incr i]]
+      } elseif {[string match -* $word]} {
+        lappend options $word
+      } else {
+        lappend patterns {*}$word
+      }
     }
-    return $found
+    if {"-quiet" ni $options && "-of_objects" ni $options} {
+      foreach pattern $patterns {
+        if {[llength [::checks_@COMMAND@ -quiet {*}$options $pattern]] == 0} {
+          lappend ::unmatched "[sdc_line] ($pattern)"
+        }
+      }
+    }
+    return [::checks_@COMMAND@ {*}$args]
   }]
 }
 foreach command {set_max_delay set_false_path set_multicycle_path} {
   rename $command ::checks_$command
   proc $command {args} [string map [list @COMMAND@ $command] {
-    set frame [info frame -1]
-    set place [expr {[dict exists $frame line] ? "line [dict get $frame line]" : "?"}]
-    lappend ::exceptions [list $place @COMMAND@ $args]
+    lappend ::exceptions [list [sdc_line] $args]
     ::checks_@COMMAND@ {*}$args
   }]
 }
-read_sdc $sdc
+# The file is sourced rather than read, so that each query knows its line.
+if {[catch {source $sdc} message]} {
+  lappend unmatched "[file tail $sdc] stops: $message"
+}
 foreach command {get_ports get_pins get_cells get_nets get_clocks set_max_delay set_false_path set_multicycle_path} {
   rename $command {}
   rename ::checks_$command $command
@@ -109,15 +135,16 @@ report "sdc objects" $unmatched
 
 set idle {}
 foreach exception $exceptions {
-  lassign $exception place command arguments
+  lassign $exception place arguments
   set search {}
-  foreach {option value} $arguments {
+  for {set i 0} {$i < [llength $arguments]} {incr i} {
+    set option [lindex $arguments $i]
     if {$option in {-from -to -through}} {
-      lappend search $option $value
+      lappend search $option [lindex $arguments [incr i]]
     }
   }
   if {[llength [find_timing_paths {*}$search -unconstrained -path_delay min_max -group_path_count 1]] == 0} {
-    lappend idle "$place: $command $arguments"
+    lappend idle $place
   }
 }
 report "sdc exceptions" $idle
