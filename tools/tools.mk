@@ -31,9 +31,14 @@ define eqcheck_reference
 	  > $(EQ_DIR)/ref.log 2>&1 || { tail -20 $(EQ_DIR)/ref.log; exit 1; }
 endef
 
+# The pads are read from eqcheck_pads.lib, which gives their logic, in
+# place of the kit's pad views.
+EQCHECK_LIBERTY = $(filter-out %/sg13g2_io_slow_1p08V_3p0V_125C.lib,$(LIB_SLOW)) in/pads.lib
+
 define eqcheck_job
+	cp tools/eqcheck_pads.lib $(EQ_DIR)/in/pads.lib
 	sed -e 's|@TOP@|$(TOP)|g' \
-	  -e "s|@LIBERTY@|$(foreach lib,$(LIB_SLOW),'$(lib)',)|; s|,]|]|" \
+	  -e "s|@LIBERTY@|$(foreach lib,$(EQCHECK_LIBERTY),'$(lib)',)|; s|,]|]|" \
 	  -e 's|@CONSTANTS@|$(EQCHECK_CONSTANTS)|' \
 	  -e 's|@THREADS@|$(THREADS)|' \
 	  $(EQCHECK_JOB) > $(EQ_DIR)/job.yaml
@@ -44,6 +49,14 @@ define eqcheck_run
 	  status=$$?; grep -h 'Verdict' run.log eqcheck.log | tail -1; \
 	  if [ $$status -ne 0 ]; then tail -20 run.log; echo "eqcheck exit $$status"; exit 1; fi
 endef
+
+# LAYOUT HOOKS
+# Scripts of laypnr's own commands that the flow sources at these points.
+POST_SETUP_TCL ?=
+POST_FLOORPLAN_TCL ?=
+POST_PDN_TCL ?=
+PRE_PLACE_TCL ?=
+POST_PLACE_TCL ?=
 
 # LAYOUT CHECKS
 define flow_checks_command
