@@ -23,7 +23,9 @@ SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth eqcheck ci clean files check-files flow-checks FORCE
+.PHONY: all synth eqcheck ci clean files check-files flow-checks FORCE \
+  ci-check-files ci-bench ci-mutants ci-place ci-flow-checks ci-eqcheck-place ci-early \
+  ci-floorplan-check
 all: synth
 
 include tools/tools.mk
@@ -106,7 +108,8 @@ EQCHECK_REMOVE_PORTS := scan_out
 else
 $(error EQCHECK_STAGE is synth or place)
 endif
-EQ_INPUTS := $(EQ_NETLIST) rtl/files.f $(RTL_FILES) $(EQCHECK_JOB) tools/tools.mk $(LIB_SLOW)
+EQ_INPUTS := $(EQ_NETLIST) rtl/files.f $(RTL_FILES) $(EQCHECK_JOB) tools/eqcheck_pads.lib \
+  tools/remove_ports.awk tools/tools.mk $(LIB_SLOW)
 
 eqcheck: $(EQ_DIR)/passed
 
@@ -163,7 +166,7 @@ ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
 
 ci-floorplan-check:
-	$(floorplan_check_command)
+	$(MAKE) --no-print-directory floorplan-check
 
 # CLEAN
 clean:

@@ -84,7 +84,7 @@ close $channel
 proc sdc_line {} {
   for {set level [info frame]} {$level > 0} {incr level -1} {
     set frame [info frame $level]
-    if {[dict exists $frame file] && [dict get $frame file] eq [file normalize $::sdc]} {
+    if {[dict exists $frame file] && [file normalize [dict get $frame file]] eq [file normalize $::sdc]} {
       set line [dict get $frame line]
       return "line $line: [string trim [lindex $::sdc_text [expr {$line - 1}]]]"
     }
