@@ -1,0 +1,350 @@
+set db [ord::get_db]
+set block [ord::get_db_block]
+set chain_count 4
+set lockup_master [$db findMaster sg13g2_dllrq_1]
+set tie_master [$db findMaster sg13g2_tiehi]
+if {[$block findInst scan_lockup_0] ne "NULL"} {
+  error "scan stitch: the chains are stitched already"
+}
+
+proc cell_centre {inst} {
+  set box [$inst getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+# CLOCK BRANCHES
+# A flop's branch is the first cell ahead of its clock pin that is neither
+# a buffer nor an inverter (a pad, clock mux or clock gate), and its edge is
+# the parity of the inverters on the way. The first net on the way with the
+# branch's own polarity clocks the lockup latches.
+proc net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] eq "OUTPUT"} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc clock_branch {flop} {
+  set net [[$flop findITerm CLK] getNet]
+  set inversions 0
+  set nets_by_parity [list $net]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      set root "port [$net getName]"
+      break
+    }
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
+      set root "[$inst getName]/[[$driver getMTerm] getName]"
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+    if {$kind eq "inv" && [incr inversions] == 1} {
+      lappend nets_by_parity $net
+    }
+  }
+  set parity [expr {$inversions % 2}]
+  list $root $parity [lindex $nets_by_parity $parity]
+}
+
+# SCAN FLOPS
+set flops {}
+foreach inst [$block getInsts] {
+  if {[regexp {^sg13g2_sdfrbpq?_\d+$} [[$inst getMaster] getName]]} {
+    lappend flops $inst
+  }
+}
+if {[llength $flops] == 0} {
+  error "scan stitch: no scan flops"
+}
+
+set branch_sizes [dict create]
+foreach flop $flops {
+  lassign [clock_branch $flop] root inverted rising_net
+  set branch [expr {$inverted ? "$root fall" : $root}]
+  set flop_branch($flop) $branch
+  set flop_edge($flop) [expr {$inverted ? "fall" : "rise"}]
+  set flop_clock($flop) $rising_net
+  dict incr branch_sizes $branch
+}
+dict for {branch size} $branch_sizes {
+  puts "scan stitch: branch $branch, $size flops"
+}
+
+# SYNCHRONISER PAIRS
+# A synchroniser's first stage (stage1 of sync2 and reset_sync) is stitched
+# straight into its second stage, as one unit placed where the second stage
+# is, so that its output never reaches a lockup latch or a scan_out pad.
+foreach flop $flops {
+  if {![regexp {(^|\.)stage1(\$|$)} [$flop getName]]} {
+    continue
+  }
+  set next {}
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    set sink [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [info exists flop_branch($sink)]} {
+      lappend next $sink
+    }
+  }
+  if {[llength $next] != 1 || $flop_branch([lindex $next 0]) ne $flop_branch($flop)} {
+    error "scan stitch: first stage [$flop getName] has no single second stage on its clock"
+  }
+  set first_stage([lindex $next 0]) $flop
+  set is_first_stage($flop) 1
+}
+
+# UNITS
+set units {}
+foreach flop $flops {
+  if {[info exists is_first_stage($flop)]} {
+    continue
+  }
+  set members [list $flop]
+  if {[info exists first_stage($flop)]} {
+    set members [list $first_stage($flop) $flop]
+  }
+  lassign [cell_centre $flop] x y
+  lappend units [list $x $y $flop_branch($flop) $members]
+}
+
+# STRIPS
+# One chain a strip, west to east, each with the same number of flops.
+set units [lsort -integer -index 0 $units]
+set flops_per_chain [expr {double([llength $flops]) / $chain_count}]
+set filled 0
+foreach unit $units {
+  set chain [expr {min($chain_count - 1, int(($filled + 0.5) / $flops_per_chain))}]
+  lappend region($chain) $unit
+  incr filled [llength [lindex $unit 3]]
+}
+
+# ORDER
+# Each chain is built nearest neighbour first, from the falling-edge flop if
+# its strip holds one and else from its scan_in pad. It keeps to one branch
+# until that branch is used up. A few rounds of 2-opt then shorten each
+# branch's stretch, whose ends stay in place.
+proc distance {a b} {
+  expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
+}
+
+proc nearest_first {units start branch} {
+  set left $units
+  set here $start
+  set order {}
+  while {[llength $left] > 0} {
+    set best -1
+    set best_cost 0
+    set index 0
+    foreach unit $left {
+      set cost [distance $unit $here]
+      if {$branch ne "" && [lindex $unit 2] ne $branch} {
+        set cost [expr {$cost + 1e12}]
+      }
+      if {$best < 0 || $cost < $best_cost} {
+        set best $index
+        set best_cost $cost
+      }
+      incr index
+    }
+    set here [lindex $left $best]
+    set branch [lindex $here 2]
+    lappend order $here
+    set left [lreplace $left $best $best]
+  }
+  return $order
+}
+
+proc two_opt {path} {
+  set count [llength $path]
+  for {set round 0} {$round < 3} {incr round} {
+    set improved 0
+    for {set i 0} {$i < $count - 3} {incr i} {
+      set a [lindex $path $i]
+      set b [lindex $path [expr {$i + 1}]]
+      set ab [distance $a $b]
+      for {set j [expr {$i + 2}]} {$j < $count - 1} {incr j} {
+        set c [lindex $path $j]
+        set d [lindex $path [expr {$j + 1}]]
+        if {[distance $a $c] + [distance $b $d] < $ab + [distance $c $d]} {
+          set path [concat [lrange $path 0 $i] [lreverse [lrange $path [expr {$i + 1}] $j]] \
+            [lrange $path [expr {$j + 1}] end]]
+          set b [lindex $path [expr {$i + 1}]]
+          set ab [distance $a $b]
+          set improved 1
+        }
+      }
+    }
+    if {!$improved} {
+      break
+    }
+  }
+  return $path
+}
+
+proc pad_iterm {block port_name pin} {
+  set port [$block findBTerm $port_name]
+  if {$port eq "NULL"} {
+    error "scan stitch: no port $port_name"
+  }
+  foreach iterm [[$port getNet] getITerms] {
+    if {[[$iterm getMTerm] getName] eq "pad"} {
+      return [[$iterm getInst] findITerm $pin]
+    }
+  }
+  error "scan stitch: port $port_name reaches no pad"
+}
+
+proc has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master_name]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master_name]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set start [cell_centre [[pad_iterm $block "scan_in\[$chain\]" p2c] getInst]]
+  set first_branch {}
+  foreach unit $region($chain) {
+    if {[string match "* fall" [lindex $unit 2]]} {
+      set start [lrange $unit 0 1]
+      set first_branch [lindex $unit 2]
+      break
+    }
+  }
+  set path [nearest_first $region($chain) $start $first_branch]
+
+  set stretches {}
+  set stretch {}
+  foreach unit $path {
+    if {[llength $stretch] > 0 && [lindex $unit 2] ne [lindex $stretch end 2]} {
+      lappend stretches $stretch
+      set stretch {}
+    }
+    lappend stretch $unit
+  }
+
+  # The chain ends on the flop with a reset nearest its scan_out pad, so
+  # that scan_out is known once rst_n has been applied.
+  set finish [cell_centre [[pad_iterm $block "scan_out\[$chain\]" c2p] getInst]]
+  set last -1
+  set index 0
+  foreach unit $stretch {
+    if {[has_reset [lindex $unit 3 end]]
+        && ($last < 0 || [distance $unit $finish] < [distance [lindex $stretch $last] $finish])} {
+      set last $index
+    }
+    incr index
+  }
+  if {$last >= 0} {
+    set stretch [concat [lreplace $stretch $last $last] [list [lindex $stretch $last]]]
+  }
+  lappend stretches $stretch
+
+  set order($chain) {}
+  foreach stretch $stretches {
+    foreach unit [two_opt $stretch] {
+      lappend order($chain) {*}[lindex $unit 3]
+    }
+  }
+}
+
+# NETS
+proc output_net {block iterm name} {
+  set net [$iterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $iterm connect $net
+  }
+  return $net
+}
+
+# LOCKUP LATCHES
+# A latch goes between two flops of different branches or edges. It is
+# open while the launching branch's clock is low, so the capturing branch
+# gets half a period of hold. RESET_B has a tie cell of its own.
+proc add_lockup {block latch_master tie_master name from_net clock_net x y} {
+  set latch [odb::dbInst_create $block $latch_master $name]
+  set tie [odb::dbInst_create $block $tie_master ${name}_tie]
+  foreach inst [list $latch $tie] {
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+  }
+  set tie_net [odb::dbNet_create $block ${name}_reset_b]
+  [$tie findITerm L_HI] connect $tie_net
+  [$latch findITerm RESET_B] connect $tie_net
+  [$latch findITerm D] connect $from_net
+  [$latch findITerm GATE_N] connect $clock_net
+  set out_net [odb::dbNet_create $block ${name}_q]
+  [$latch findITerm Q] connect $out_net
+  list $latch $out_net
+}
+
+# CHAINS
+set lockup_count 0
+set chains_file $::build_dir/place/scan_chains.txt
+file mkdir [file dirname $chains_file]
+set chains_out [open $chains_file w]
+puts $chains_out "# chain order instance kind"
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set previous_net [output_net $block [pad_iterm $block "scan_in\[$chain\]" p2c] scan_in_$chain]
+  set previous NULL
+  set position 0
+  set chain_lockups 0
+  foreach flop $order($chain) {
+    if {$previous ne "NULL" && $flop_branch($previous) ne $flop_branch($flop)} {
+      lassign [cell_centre $previous] x0 y0
+      lassign [cell_centre $flop] x1 y1
+      lassign [add_lockup $block $lockup_master $tie_master scan_lockup_$lockup_count \
+        $previous_net $flop_clock($previous) [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
+        latch previous_net
+      puts $chains_out "$chain $position [$latch getName] lockup"
+      incr position
+      incr chain_lockups
+      incr lockup_count
+    }
+    set scan_data [$flop findITerm SCD]
+    $scan_data disconnect
+    $scan_data connect $previous_net
+    puts $chains_out "$chain $position [$flop getName] $flop_edge($flop)"
+    incr position
+    set previous_net [output_net $block [$flop findITerm Q] "[$flop getName]_scan_q"]
+    set previous $flop
+  }
+
+  # SCAN OUT PAD
+  set pad_input [pad_iterm $block "scan_out\[$chain\]" c2p]
+  set old_net [$pad_input getNet]
+  if {$old_net ne "NULL"} {
+    $pad_input disconnect
+    set left [$old_net getITerms]
+    if {[llength $left] == 1} {
+      set tie [[lindex $left 0] getInst]
+      if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $old_net
+      }
+    }
+  }
+  $pad_input connect $previous_net
+  puts "scan stitch: chain $chain, [expr {$position - $chain_lockups}] flops, $chain_lockups lockup latches"
+}
+close $chains_out
+puts "scan stitch: [llength $flops] flops in $chain_count chains, $lockup_count lockup latches, $chains_file"
+
+# SUPPLIES
+global_connect
