@@ -149,27 +149,35 @@ foreach exception $exceptions {
 }
 report "sdc exceptions" $idle
 
-# UNCONSTRAINED ENDPOINTS
-# A port that is the source of a forwarded clock is no data endpoint.
+# TIMING GRAPH
+# No endpoint goes untimed, no register lacks a clock, no loop is cut by
+# the timer's choice and every generated clock reaches its master. A port
+# that is the source of a forwarded clock is no data endpoint.
 set clock_sources {}
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     lappend clock_sources [get_full_name $source]
   }
 }
-with_output_to_variable text { check_setup -verbose -unconstrained_endpoints }
-set loose {}
-set listing 0
+with_output_to_variable text {
+  check_setup -verbose -unconstrained_endpoints -no_clock -loops -generated_clocks
+}
+set graph_faults {}
+set section ""
 foreach line [split $text \n] {
-  if {[string match "Warning:*unconstrained endpoint*" $line]} {
-    set listing 1
-  } elseif {[string match "Warning:*" $line]} {
-    set listing 0
-  } elseif {$listing && [string trim $line] ne "" && [string trim $line] ni $clock_sources} {
-    lappend loose [string trim $line]
+  set item [string trim $line]
+  if {[string match "Warning:*" $line]} {
+    set section [string range $line 9 end]
+    if {![string match "*unconstrained endpoint*" $section]} {
+      lappend graph_faults $section
+    }
+  } elseif {$item ne "" && $section ne ""} {
+    if {![string match "*unconstrained endpoint*" $section] || $item ni $clock_sources} {
+      lappend graph_faults "$item ($section)"
+    }
   }
 }
-report "unconstrained endpoints" $loose
+report "timing graph" $graph_faults
 
 # MACRO PLACEMENT
 # Macros lie inside the core, on whole sites and rows from its corner, and
