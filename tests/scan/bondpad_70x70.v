@@ -1,0 +1,5 @@
+// Bond pad, a metal plate with no function.
+module bondpad_70x70 (
+  inout wire pad
+);
+endmodule
