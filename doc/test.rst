@@ -1,0 +1,181 @@
+Scan test and reset checks
+==========================
+
+Every register of the EPU is a scan flop (``sg13g2_sdfrbpq``), swapped in
+right after the floorplan with SCE on scan_en. After the first global
+placement, ``flow/scan_stitch.tcl`` stitches them by location into four
+chains from ``scan_in[k]`` to ``scan_out[k]`` and writes the chains file
+``build/place/scan_chains.txt``. In test mode the clock wrapper puts the
+adc, ring and echo registers on core_clk, the reset synchronisers pass
+rst_n straight through and both clock gates open on scan_en, so the tester
+shifts every chain with core_clk alone at 50 ns.
+
+Chains
+------
+
+We cut the die into four strips, west to east, each holding the same number
+of flops, and give each strip one chain. Within a strip the chain is built
+nearest neighbour first, starting at its scan_in pad, and then shortened by
+2-opt. It keeps to one clock branch until that branch's flops in the strip
+are used up, so it changes branch only a few times, and each change gets a
+lockup latch. A few flops are placed by rule rather than by distance:
+
+- The falling-edge echo_clk register (``u_clk_rst.echo_clk_out``) heads its
+  chain.
+- The first stage of every synchroniser (``stage1`` of sync2 and
+  reset_sync) is stitched straight into its second stage. No first stage
+  can then feed a lockup latch or a scan_out pad, which the crossing check
+  would take as a second load on the synchroniser.
+- Each chain ends on the flop with a reset nearest its scan_out pad, so
+  that scan_out is known once rst_n has been applied in the function.
+
+The scan_out pads are driven by constant zeros in the RTL. Stitching moves
+each pad's c2p onto its chain's last Q. The tie cell stays, because it
+drives other constants too.
+
+On one placement, bands of a serpentine gave 125 mm of scan wire and
+nearest neighbour with 2-opt gave 83 mm, so we use the latter.
+
+Clock branches
+~~~~~~~~~~~~~~
+
+A flop's branch is the first cell ahead of its clock pin that is not a
+buffer or an inverter. In the last run the branches were:
+
+=================================  ======  ================================
+Branch (root cell)                 Flops   Clock in the function
+=================================  ======  ================================
+``u_pass_gate`` (clock gate)       2,748   clk_pass
+``u_pad_core_clk``                 1,010   core_clk, ungated
+``u_acc_gate`` (clock gate)        250     clk_acc
+``u_adc_mux`` (clock mux)          192     adc_clk
+``u_ring_mux`` (clock mux)         95      ring_clk
+``u_echo_mux`` (clock mux)         19      echo_div
+``u_pad_core_clk``, inverted       1       falling core_clk edge
+=================================  ======  ================================
+
+Lockup latches
+~~~~~~~~~~~~~~
+
+Each change of branch along a chain gets an ``sg13g2_dllrq_1``. Its GATE_N
+is on the launching flop's clock ahead of any inversion, so the latch is
+open while that clock is low and holds the launched bit through the high
+phase. The capturing branch then has half a period of hold, whatever the
+skew between the two branches once the clock tree is built. RESET_B has a
+tie-high cell of its own. Latches and ties are named ``scan_lockup_N`` and
+``scan_lockup_N_tie``.
+
+Note that the falling-edge register must stand at a chain's head. After a
+rising-edge flop it would take that flop's new bit in the same cycle, and
+the rising-edge flop's captured bit would be lost. At the head it takes
+scan_in at the falling edge, 5 to 20 ns after the tester has driven it, and
+adds no cycle. Its chain therefore holds one bit more than its shift length.
+The latch behind it is kept for the uniform rule, although the half period
+already covers hold there.
+
+Chains file
+~~~~~~~~~~~
+
+``scan_chains.txt`` has one line for each element, in shift order from
+scan_in to scan_out:
+
+========  ==========================================================
+Column    Contents
+========  ==========================================================
+chain     0 to 3, the index of scan_in and scan_out
+order     position in the chain, from 0 at scan_in
+instance  the cell's name in the layout database
+kind      ``rise`` or ``fall`` for a flop, ``lockup`` for a latch
+========  ==========================================================
+
+The shift length of a chain is its number of ``rise`` flops.
+
+Shift check
+-----------
+
+``scripts/scan_shift_sim.py`` simulates the stitched netlist with the kit's
+cell, pad and SRAM models in four states, with test_mode and scan_en at 1
+and rst_n high. core_clk runs at 50 ns, scan_in changes 10 ns after each
+rising edge and scan_out is strobed at 45 ns. Each chain gets a walking
+one, a walking zero and then 0011 repeated, 64 bits longer than the longest
+chain. Each chain starts the repeat at its own phase, so swapped or shorted
+chains show up. A chain passes when every bit appears at its scan_out
+exactly its shift length later, with no X or Z. Before the simulation the
+script checks the chains file itself: the order, a falling-edge flop only
+at a chain's head, no lockup latch at a chain's end and no first stage
+ahead of a latch or a scan_out pad. ``make -f tools/scan.mk scan-shift``
+runs it on ``build/place/checks/epu_chip.v``, and ``tools/scan.mk`` holds
+the simulator's command line.
+
+Last run, on the placed netlist:
+
+=====  =====  =======  ============  ==========  ============  ==========
+Chain  Flops  Lockups  Shift length  Scan wire   Bits checked  Mismatches
+=====  =====  =======  ============  ==========  ============  ==========
+0      1,079  3        1,079         22.6 mm     1,143         0
+1      1,078  2        1,078         19.9 mm     1,143         0
+2      1,079  2        1,079         19.9 mm     1,143         0
+3      1,079  4        1,078         22.6 mm     1,143         0
+=====  =====  =======  ============  ==========  ============  ==========
+
+The scan wire is the sum of the Manhattan distances between neighbours in
+each chain after detailed placement, without the hops to and from the pads.
+The same check also passed on a copy of that database with a clock tree
+built in scratch (759 buffers, leaves at unequal depths), so it does not
+rely on the clock nets being unbuffered.
+
+We saw it fail on bad inputs:
+
+- A chains file with one flop of chain 2 left out gave 564 mismatches on
+  chain 2, the walking one arriving one cycle late.
+- A netlist with one SCD pin of chain 1 tied low gave 568 mismatches on
+  chain 1.
+- A chains file ending chain 0 on a synchroniser's first stage was refused
+  before the simulation.
+
+Reset check
+-----------
+
+``scripts/reset_xcheck.py`` starts the design from X in four states, holds
+rst_n low for 200 ns with all three pad clocks running, releases it and runs
+5 us. irq, fault, ring_out, echo_clk, echo_valid and scan_out must be known
+at every change and at every falling core_clk edge after the release, and
+echo_valid must stay 0. echo_data may be X until the first stream. The RTL
+runs with the kit's SRAM models and ``tb/cells/sg13g2_sim_cells.sv`` for the
+two kit cells and the pads that the RTL instantiates. A netlist runs with
+the kit's cell, pad and SRAM models. The targets are ``reset-xcheck-rtl``
+and ``reset-xcheck-netlist`` in ``tools/scan.mk``, the second on
+``build/synth/epu_chip.v``.
+
+Note that rst_n starts at X and falls at time zero. A reset that is low from
+the start of the simulation has no falling edge, and the asynchronous resets
+of the RTL would wait for their clocks. The echo domain's clock stands still
+during reset, so echo_valid would then stay X until after the release.
+
+=====================  ======
+Design                 Result
+=====================  ======
+RTL                    pass
+Synthesized netlist    pass
+Placed, stitched       pass
+=====================  ======
+
+We saw it fail on an RTL copy whose trig_sticky register (in regs) had lost
+its reset, and on a synthesized netlist with that flop's RESET_B tied high.
+Both times fault turned X 25 ns after the release and stayed X.
+
+Last run
+--------
+
+The figures above come from one run on commit ed63441, with the RTL files
+that were still uncommitted then (4,315 flops). The netlist was synthesized
+in a scratch folder and taken through ``flow/floorplan.tcl``,
+``flow/pdn.tcl`` and ``flow/place.tcl``, which stitches the chains.
+
+Not covered yet:
+
+- The routed netlist. Both checks take it once it exists.
+- Capture and pattern generation. The shift check proves only that every
+  chain shifts.
+- Timing of the shift paths and the lockup latches. That is for static
+  timing in shift mode.
