@@ -1,5 +1,6 @@
 # SCAN AND RESET CHECKS
-# Included by the top-level Makefile, or run alone with make -f tools/scan.mk.
+# The defaults let make -f tools/scan.mk run these without the top-level
+# Makefile, which may include this file instead.
 TOP ?= epu_chip
 BUILD ?= build
 POPPY ?= poppy
