@@ -29,6 +29,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 all: synth
 
 include tools/tools.mk
+include tools/scan.mk
 
 # INPUT HASHES
 # A result depends on the hash file of its inputs, which is rewritten only
