@@ -59,8 +59,15 @@ PRE_PLACE_TCL ?=
 POST_PLACE_TCL ?=
 
 # LAYOUT CHECKS
+# The placed design is checked once with each mode's constraints.
 define flow_checks_command
-	$(LAYPNR) -exit scripts/ci_flow_checks.tcl > $(FLOW_CHECKS_DIR)/checks.log 2>&1; \
+	mkdir -p $(FLOW_CHECKS_DIR)/shift
+	CHECK_SDC=$(SDC_FUNC) CHECKS_DIR=$(FLOW_CHECKS_DIR) \
+	  $(LAYPNR) -exit scripts/ci_flow_checks.tcl > $(FLOW_CHECKS_DIR)/checks.log 2>&1; \
 	  status=$$?; grep -E '^(check|FAIL|PASS)' $(FLOW_CHECKS_DIR)/checks.log; \
 	  if [ $$status -ne 0 ]; then tail -20 $(FLOW_CHECKS_DIR)/checks.log; exit 1; fi
+	CHECK_SDC=$(SDC_SHIFT) CHECKS_DIR=$(FLOW_CHECKS_DIR)/shift \
+	  $(LAYPNR) -exit scripts/ci_flow_checks.tcl > $(FLOW_CHECKS_DIR)/shift/checks.log 2>&1; \
+	  status=$$?; grep -E '^(check|FAIL|PASS)' $(FLOW_CHECKS_DIR)/shift/checks.log; \
+	  if [ $$status -ne 0 ]; then tail -20 $(FLOW_CHECKS_DIR)/shift/checks.log; exit 1; fi
 endef
