@@ -77,9 +77,10 @@ floorplan place:
 endif
 
 # LAYOUT CHECKS
-# The checks also write the placed netlist, which the equivalence check reads.
+# The checks also write the placed netlist, which the equivalence check and
+# the scan shift check read.
 FLOW_CHECKS_DIR := $(BUILD)/place/checks
-FLOW_CHECKS_INPUTS := $(PLACE_DEF) $(SDC_FUNC) scripts/ci_flow_checks.tcl tools/tools.mk
+FLOW_CHECKS_INPUTS := $(PLACE_DEF) $(SDC_FUNC) $(SDC_SHIFT) scripts/ci_flow_checks.tcl tools/tools.mk
 
 flow-checks: $(FLOW_CHECKS_DIR)/passed
 
