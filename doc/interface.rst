@@ -189,7 +189,8 @@ When STREAM_EN is set, each result record is followed by the echo curve on
 echo_data: 2,048 words M[0] to M[2047] in order, one on each cycle of
 echo_clk, with echo_valid high for exactly those 2,048 cycles. echo_data
 and echo_valid change 5 ns after each rising edge of echo_clk, and the host
-captures them on the rising edge. echo_clk runs continuously. A stream
+captures them on the rising edge. echo_clk runs continuously once rst_n
+has been released; it is held low while the chip is in reset. A stream
 that is still running when the next one would start is not interrupted; the
 next record then has no stream.
 
