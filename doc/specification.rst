@@ -50,7 +50,7 @@ cycles of margin.
 Number formats
 ~~~~~~~~~~~~~~
 
-W is the FFT data width (``FFT_WIDTH``, 24). All shifts written ``>>>`` are
+W is the FFT data width (``FFT_WIDTH``, 20, chosen at the first synthesis). All shifts written ``>>>`` are
 arithmetic and round toward minus infinity. Every sum below is exact (no
 wrap) unless a width is given.
 

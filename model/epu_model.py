@@ -4,7 +4,7 @@ from dataclasses import dataclass
 import numpy as np
 
 # SIZES
-W = 24
+W = 20
 SAMPLES = 4096
 POINTS = 2048
 BINS = 2048

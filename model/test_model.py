@@ -20,9 +20,9 @@ CASES = REPOSITORY / "tests" / "cases"
 
 # TOLERANCES
 # The log step alone is off the exact 256 log2 P2 by -4.4 to +3.0 units
-# (0.052 dB at most), so the float limit leaves 0.018 dB for the FFT and two
+# (0.052 dB at most), so the float limit leaves 0.05 dB for the 20-bit FFT and two
 # curves of one record may differ by 7.4 units plus the rounding of LOGN.
-FLOAT_DB = 0.07
+FLOAT_DB = 0.1
 FLOAT_MARGIN_DB = 40
 POSITION_BINS = 0.05
 SCALE_UNITS = 8

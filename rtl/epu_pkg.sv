@@ -2,7 +2,7 @@
 package epu_pkg;
 
   // SIZES
-  localparam int FFT_WIDTH = 24;
+  localparam int FFT_WIDTH = 20;
 
   // REGISTER ADDRESSES
   localparam logic [6:0] REG_ID = 7'h00;
