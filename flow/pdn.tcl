@@ -238,7 +238,7 @@ proc add_top_vias {block swire box_a box_b} {
 
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
-set link_count 0
+set feeds {}
 foreach inst [$block getInsts] {
   set master_name [[$inst getMaster] getName]
   if {$master_name ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
@@ -280,10 +280,12 @@ foreach inst [$block getInsts] {
     set swire [odb::dbSWire_create $vdd_net ROUTED]
     if {$side in {south north}} {
       add_box $swire $tm2 [side_box $side $px0 $px1 $vdd_inner $pin_depth]
+      set ring_box [side_box $side $px0 $px1 $vdd_inner $vdd_outer]
     } else {
       set link [side_box $side $py0 $py1 $vdd_inner $pin_depth]
+      set ring_box [side_box $side $py0 $py1 $vdd_inner $vdd_outer]
       add_box $swire $tm2 $link
-      add_top_vias $block $swire $link [side_box $side $py0 $py1 $vdd_inner $vdd_outer]
+      add_top_vias $block $swire $link $ring_box
     }
   } elseif {$side in {south north}} {
     lassign [clear_window $vdd_net $tm1 $side $l0 $l1 [expr {round(2.0 * $dbu)}]] w0 w1
@@ -292,8 +294,9 @@ foreach inst [$block getInsts] {
     }
     set swire [odb::dbSWire_create $vss_net ROUTED]
     set link [side_box $side $w0 $w1 $vss_inner $pin_depth]
+    set ring_box [side_box $side $w0 $w1 $vss_inner $vss_outer]
     add_box $swire $tm1 $link
-    add_top_vias $block $swire $link [side_box $side $w0 $w1 $vss_inner $vss_outer]
+    add_top_vias $block $swire $link $ring_box
   } else {
     lassign [clear_window $vdd_net $tm2 $side $l0 $l1 [expr {round(5.0 * $dbu)}]] w0 w1
     if {$w1 - $w0 < round(10.0 * $dbu)} {
@@ -306,12 +309,25 @@ foreach inst [$block getInsts] {
     set bridge [side_box $side $w0 $w1 $vss_inner [expr {$gap_middle + $overlap}]]
     add_box $swire $tm1 $stub
     add_box $swire $tm2 $bridge
+    set ring_box [side_box $side $w0 $w1 $vss_inner $vss_outer]
     add_top_vias $block $swire $stub $bridge
-    add_top_vias $block $swire $bridge [side_box $side $w0 $w1 $vss_inner $vss_outer]
+    add_top_vias $block $swire $bridge $ring_box
   }
   puts [format "pad link %-20s %-5s %s" [$inst getName] $side [expr {$master_name eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]]
-  incr link_count
+  lassign $ring_box x0 y0 x1 y1
+  lappend feeds [list [[$swire getNet] getName] \
+    [expr {($x0 + $x1) / 2.0 / $dbu}] [expr {($y0 + $y1) / 2.0 / $dbu}]]
 }
+
+# FEED POINTS
+# Each supply pad feeds its ring where the link lands on it, on
+# TopMetal2. The list serves the static drop analysis as its sources.
+set feed_file [open $stage_dir/feed_points.txt w]
+foreach feed $feeds {
+  lassign $feed net x y
+  puts $feed_file [format "%s TopMetal2 %.3f %.3f" $net $x $y]
+}
+close $feed_file
 
 
 # CHECKS
