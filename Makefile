@@ -172,6 +172,6 @@ ci-floorplan-check:
 
 # CLEAN
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/eqcheck $(BUILD)/place $(BUILD)/floorplan $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(BUILD)/eqcheck $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/signoff
 
 FORCE:

@@ -38,7 +38,7 @@ set_case_analysis 0 [get_ports scan_en] ;# clock gates follow their enables
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 10.0 [all_outputs] ;# pF, as in the pad library
 
 # ADC PORT
 set_input_delay -clock adc_clk -min 2.0 [get_ports {adc_data[*] chirp_trig}]

@@ -23,7 +23,7 @@ set_case_analysis 1 [get_ports test_mode] ;# test clocks, reset synchronisers by
 
 # BOARD
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
-set_load 10.0 [all_outputs]
+set_load 10.0 [all_outputs] ;# pF, as in the pad library
 
 # PORTS
 # The tester drives and strobes every port against core_clk, scan_en and
