@@ -135,7 +135,8 @@ define remove_ports
 endef
 
 # CONTINUOUS INTEGRATION
-# Each step runs even when an earlier one failed, and the summary counts them.
+# Each step runs even when an earlier one failed, and the summary counts
+# them. The mutants, with MUTANTS=1, run only on a bench that passes.
 CI_STEPS := check-files bench $(if $(filter 1,$(MUTANTS)),mutants) place flow-checks \
   eqcheck-place early $(if $(wildcard scripts/check_floorplan.*),floorplan-check)
 
@@ -143,8 +144,11 @@ ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
 	  echo "=== $$step"; \
+	  if [ $$step = mutants ] && [ -n "$$bench_failed" ]; then \
+	    failed=$$((failed + 1)); echo "=== mutants not run, as the bench failed"; continue; fi; \
 	  if $(MAKE) --no-print-directory ci-$$step; then passed=$$((passed + 1)); \
-	  else failed=$$((failed + 1)); echo "=== $$step failed"; fi; \
+	  else failed=$$((failed + 1)); echo "=== $$step failed"; \
+	    [ $$step = bench ] && bench_failed=1; fi; \
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
