@@ -55,12 +55,14 @@ report_cell_usage > $out/cell_usage.rpt
 report_check_types > $out/check_types.rpt
 
 # CELL COUNTS
-# Buffers and ties are counted apart, as layout adds and removes them freely.
-# A unit is the second level of the hierarchy (u_core.u_fft). Registers,
-# macros and pads carry their instance path; a logic cell, whose name
-# synthesis makes up, counts for the unit of the first register or macro
-# whose input cone holds it, and for the top if none does.
-set kinds {combinational register buffer tie pad macro}
+# As sign-off counts them: synth_cells is every cell but the macros and the
+# supply pads, and logic_cells leaves out the signal pads, buffers and ties,
+# which layout adds and removes freely. A unit is the second level of the
+# hierarchy (u_core.u_fft). Registers, macros and pads carry their instance
+# path; a gate, whose name synthesis makes up, counts for the unit of the
+# first register or macro whose input cone holds it, and for the top if
+# none does.
+set kinds {combinational register buffer tie pad supply macro}
 set registers {}
 foreach cell [all_registers -cells] {
   dict set registers [get_full_name $cell] 1
@@ -75,6 +77,8 @@ foreach cell [get_cells *] {
     set kind tie
   } elseif {[get_property $cell is_buffer]} {
     set kind buffer
+  } elseif {[regexp {^sg13g2_IOPad(IO)?V(dd|ss)$} $master]} {
+    set kind supply
   } elseif {[string match sg13g2_IOPad* $master]} {
     set kind pad
   } elseif {[get_property $cell is_macro]} {
@@ -86,7 +90,7 @@ foreach cell [get_cells *] {
   }
   dict set kind_of $name $kind
   set path [split $name .]
-  if {$kind eq "pad"} {
+  if {$kind in {pad supply}} {
     dict set unit_of $name pads
   } elseif {[llength $path] > 2} {
     dict set unit_of $name [join [lrange $path 0 1] .]
@@ -119,17 +123,17 @@ dict for {name kind} $kind_of {
   dict incr units "$unit $kind"
   dict set unit_names $unit 1
 }
-set all 0
 foreach kind $kinds {
   if {![dict exists $totals $kind]} {
     dict set totals $kind 0
   }
-  incr all [dict get $totals $kind]
 }
+set logic [expr {[dict get $totals combinational] + [dict get $totals register]}]
+set synth [expr {$logic + [dict get $totals buffer] + [dict get $totals tie] + [dict get $totals pad]}]
 
 set counts [open $out/counts w]
-puts $counts "synth_cells $all"
-puts $counts "logic_cells [expr {$all - [dict get $totals buffer] - [dict get $totals tie]}]"
+puts $counts "synth_cells $synth"
+puts $counts "logic_cells $logic"
 foreach kind $kinds {
   puts $counts "${kind}_cells [dict get $totals $kind]"
 }
@@ -145,7 +149,7 @@ foreach unit [lsort [dict keys $unit_names]] {
     lappend row $number
     incr count $number
   }
-  set logic [expr {$count - [lindex $row 2] - [lindex $row 3]}]
+  set logic [expr {[lindex $row 0] + [lindex $row 1]}]
   puts $table [join [list $unit $count $logic {*}$row] \t]
 }
 close $table
