@@ -141,6 +141,7 @@ module epu_chip_tb;
   int unsigned random_state;
   int errors;
   int longest_pass;
+  int longest_input;      // pin cycles beyond RES_CYCLES
   int passes_measured;
   realtime watchdog_limit;
 
@@ -263,8 +264,11 @@ module epu_chip_tb;
       $display("ERROR %s: no pass was measured", test_name);
       total++;
     end
-    $display("NOTE %s: %0d records, %0d streams, %0d stream words checked", test_name,
-             records_checked, u_echo.streams_started, u_echo.words_checked);
+    $display("NOTE %s: %0d records, %0d streams (%0d cut by a reset), %0d stream words checked",
+             test_name, records_checked, u_echo.streams_started, u_echo.streams_cut,
+             u_echo.words_checked);
+    $display("NOTE %s: RES_CYCLES at most %0d cycles short of the pins", test_name,
+             longest_input);
     $display("FIGURE measurement_cycles %0d", longest_pass);
     if (total == 0) begin
       $display("BENCH PASS");
@@ -764,6 +768,9 @@ module epu_chip_tb;
       end
       if (pins > longest_pass) begin
         longest_pass = pins;
+      end
+      if (pins - int'(value[15:0]) > longest_input) begin
+        longest_input = pins - int'(value[15:0]);
       end
       passes_measured++;
       if (pins > 20000) begin
@@ -1407,6 +1414,7 @@ module epu_chip_tb;
 
   task automatic test_resets();
     int ordinal;
+    realtime target;
     logic [31:0] value;
 
     watchdog_limit = 12.0e6;
@@ -1440,20 +1448,20 @@ module epu_chip_tb;
     expect_status('1, '0, "STATUS after chirps in reset");
     settle_after_reset();
 
-    // rst_n in mid-traffic: pass, stream, next chirp and a ring burst together
+    // rst_n in mid-traffic: 0.5 us after the last sample of a chirp, so that
+    // the pass has started, the previous stream is ending, the next chirp is
+    // accumulating and a CURVE burst is on the ring
     load_tables();
     start_repeat();
     u_adc.feed(0, 3, ordinal);
     take_repeat(ordinal);
-    wait_chirps_finished(ordinal + 2);
-    #(1500.0);
+    set_table_addr(TABLE_CURVE, 0);
+    target = u_adc.start_time[ordinal + 1] + (SAMPLES - 1) * adc_period + 500.0;
     fork
+      u_ring.frame(1'b0, ADDR_TABLE_DATA, TABLE_WORDS,
+                   int'((target + 500.0 - $realtime) / ring_period));
       begin
-        set_table_addr(TABLE_CURVE, 0);
-        u_ring.burst_read(ADDR_TABLE_DATA, 8);
-      end
-      begin
-        #(1500.0);
+        wait_until(target);
         pulse_reset(1000.0);
       end
     join
@@ -1508,17 +1516,16 @@ module epu_chip_tb;
     u_adc.feed(0, 4, ordinal);
     take_repeat(ordinal);
 
-    // PROC_RST of one frame under a pass, a stream and the next chirp; the
-    // first frame after it reads a table
-    wait_chirps_finished(ordinal + 2);
-    #(1500.0);
+    // PROC_RST of one frame, 0.5 us after the last sample of a chirp: under a
+    // pass, the end of a stream and the next chirp. The first frame after it
+    // reads a table.
     set_table_addr(TABLE_TWID, 3);
-    u_echo.cut_allowed = 1'b1;
+    wait_until(u_adc.start_time[ordinal + 1] + (SAMPLES - 1) * adc_period + 500.0
+               - 40.5 * ring_period);
     soft_reset(PROC_RST);
     expect_reg(ADDR_TABLE_DATA, '1, tables[TABLE_WORDS + 3], "TWID read after PROC_RST");
     expect_status(STICKY | PASS_BUSY, '0, "after PROC_RST");
     take_repeat(ordinal + 3);
-    u_echo.cut_allowed = 1'b0;
 
     // accesses while PROC_RST is held
     set_ctrl(ctrl_shadow | PROC_RST);
@@ -1597,17 +1604,26 @@ module epu_chip_tb;
     int ordinal;
     int point_chirp;
     realtime target;
+    realtime chirp_start;
+    realtime word_end;
 
     u_adc.feed(0, 3 * points + 2, ordinal);
     take_repeat(ordinal);
     for (int j = 0; j < points; j++) begin
       point_chirp = ordinal + 2 + 3 * j;
       wait_chirps_started(point_chirp);
-      target = u_adc.start_time[point_chirp - 1] + SAMPLES * adc_period
-               + (j - 4) * ring_period + 10.0;
+      chirp_start = u_adc.start_time[point_chirp - 1] + SAMPLES * adc_period;
+      target = chirp_start + (j - 4) * ring_period + 10.0;
       wait_until(target - 40.5 * ring_period);
       u_echo.cut_allowed = 1'b1;
-      soft_reset(bits);
+      fork
+        soft_reset(bits);
+        begin
+          @(posedge ring_sel);
+          word_end = $realtime - u_ring.drive_delay + 40.0 * ring_period;
+        end
+      join
+      note($sformatf("CTRL %h set %0.1f ns from the edge of sample 0", bits, word_end - chirp_start));
       wait_chirps_finished(point_chirp + 2);
       if ((bits & CAP_RST) != 0) begin
         take_optional(point_chirp - 1, u_adc.end_time[point_chirp + 1]);
@@ -1665,6 +1681,7 @@ module epu_chip_tb;
     scan_in = '0;
     errors = 0;
     longest_pass = 0;
+    longest_input = 0;
     passes_measured = 0;
     ctrl_shadow = '0;
     record_count = 0;
