@@ -1,7 +1,3 @@
-/* Logic of the signal pads for the equivalence check. The kit's views mark
-   these cells as pads, which the checker compares as boxes, so a constant on
-   a port would stop at its pad. Only the function is given, as in the kit's
-   views: p2c follows pad on the input pad, pad follows c2p on the output pad. */
 library (epu_pad_logic) {
   delay_model : table_lookup;
   time_unit : "1ns";

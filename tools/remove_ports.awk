@@ -1,5 +1,3 @@
-# Takes the output ports named in "ports" off the top module of a netlist
-# written by the layout tool: each becomes a plain wire.
 BEGIN {
   count = split(ports, names, " ")
   for (i = 1; i <= count; i++) {

@@ -1,4 +1,3 @@
-# Run as: gatesyn tools/synth.tcl top T files F sdc S libs {L..} tech_lef T out DIR [threads N]
 set options [dict merge {threads 4} $argv]
 set out [dict get $options out]
 file mkdir $out
@@ -13,7 +12,7 @@ read_lef [dict get $options tech_lef]
 
 # Input pads would otherwise be taken as buffers, and the bus holder and the
 # clock gates are never inferred.
-set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+set_dont_use {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1}
 
 # DESIGN
 set list [open [dict get $options files]]
