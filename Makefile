@@ -1,4 +1,3 @@
-# Jabuticaba EPU build
 TOP := epu_chip
 BUILD := build
 THREADS ?= 4

@@ -1,4 +1,3 @@
-# Checks of the placed design before routing, for CI.
 set design epu_chip
 set placed build/place/$design.def
 if {[info exists ::env(PLACED_DESIGN)]} {
