@@ -235,8 +235,8 @@ if {[catch {check_placement -verbose -report_file_name $out_dir/placement.rpt} m
 }
 
 # SUPPLY CONNECTIONS
-# Every supply pin of every instance is on a supply net, and each core
-# supply net is one connected grid.
+# Every supply pin of every instance is on a supply net, and each supply
+# net is one connected grid.
 set supply_faults {}
 foreach inst [$block getInsts] {
   foreach iterm [$inst getITerms] {
