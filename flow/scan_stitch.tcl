@@ -30,6 +30,7 @@ proc clock_branch {flop} {
   set net [[$flop findITerm CLK] getNet]
   set inversions 0
   set nets_by_parity [list $net]
+  set cells {}
   while {1} {
     set driver [net_driver $net]
     if {$driver eq "NULL"} {
@@ -37,6 +38,7 @@ proc clock_branch {flop} {
       break
     }
     set inst [$driver getInst]
+    lappend cells $inst
     if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
       set root "[$inst getName]/[[$driver getMTerm] getName]"
       break
@@ -47,7 +49,25 @@ proc clock_branch {flop} {
     }
   }
   set parity [expr {$inversions % 2}]
-  list $root $parity [lindex $nets_by_parity $parity]
+  list $root $parity [lindex $nets_by_parity $parity] $cells
+}
+
+proc has_reset {flop} {
+  set net [[$flop findITerm RESET_B] getNet]
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 1
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tie* $master_name]} {
+      return 0
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master_name]} {
+      return 1
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
 }
 
 # SCAN FLOPS
@@ -62,8 +82,12 @@ if {[llength $flops] == 0} {
 }
 
 set branch_sizes [dict create]
+set clock_cells [dict create]
 foreach flop $flops {
-  lassign [clock_branch $flop] root inverted rising_net
+  lassign [clock_branch $flop] root inverted rising_net cells
+  foreach cell $cells {
+    dict set clock_cells $cell 1
+  }
   set branch [expr {$inverted ? "$root fall" : $root}]
   set flop_branch($flop) $branch
   set flop_edge($flop) [expr {$inverted ? "fall" : "rise"}]
@@ -110,22 +134,51 @@ foreach flop $flops {
   lappend units [list $x $y $flop_branch($flop) $members]
 }
 
-# STRIPS
-# One chain a strip, west to east, each with the same number of flops.
-set units [lsort -integer -index 0 $units]
-set flops_per_chain [expr {double([llength $flops]) / $chain_count}]
-set filled 0
-foreach unit $units {
-  set chain [expr {min($chain_count - 1, int(($filled + 0.5) / $flops_per_chain))}]
-  lappend region($chain) $unit
-  incr filled [llength [lindex $unit 3]]
+# KNOWN AFTER RESET
+# In the function scan_out shows the last flop of its chain, which must be
+# known once rst_n has been applied. An unknown is carried forward from the
+# SRAM outputs and the flops without a reset, through logic and through the
+# D, RESET_B and CLK pins of flops, and the flops it never reaches can end
+# a chain.
+proc mark_outputs {inst unknown_name queue_name} {
+  upvar 1 $unknown_name unknown $queue_name queue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] eq "OUTPUT" && $net ne "NULL" && ![dict exists $unknown $net]} {
+      dict set unknown $net 1
+      lappend queue $net
+    }
+  }
 }
 
-# ORDER
-# Each chain is built nearest neighbour first, from the falling-edge flop if
-# its strip holds one and else from its scan_in pad. It keeps to one branch
-# until that branch is used up. A few rounds of 2-opt then shorten each
-# branch's stretch, whose ends stay in place.
+set unknown [dict create]
+set queue {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || ([info exists flop_branch($inst)] && ![has_reset $inst])} {
+    mark_outputs $inst unknown queue
+  }
+}
+for {set index 0} {$index < [llength $queue]} {incr index} {
+  foreach iterm [[lindex $queue $index] getITerms] {
+    set inst [$iterm getInst]
+    set master [$inst getMaster]
+    if {[$iterm getIoType] eq "OUTPUT" || [$master isBlock] || [string match PAD* [$master getType]]} {
+      continue
+    }
+    if {[info exists flop_branch($inst)] && [lsearch -exact {D RESET_B CLK} [[$iterm getMTerm] getName]] < 0} {
+      continue
+    }
+    mark_outputs $inst unknown queue
+  }
+}
+set known_flops 0
+foreach flop $flops {
+  if {![dict exists $unknown [[$flop findITerm Q] getNet]]} {
+    incr known_flops
+  }
+}
+puts "scan stitch: $known_flops flops known after reset"
+
 proc distance {a b} {
   expr {abs([lindex $a 0] - [lindex $b 0]) + abs([lindex $a 1] - [lindex $b 1])}
 }
@@ -197,24 +250,68 @@ proc pad_iterm {block port_name pin} {
   error "scan stitch: port $port_name reaches no pad"
 }
 
-proc has_reset {flop} {
-  set net [[$flop findITerm RESET_B] getNet]
-  while {1} {
-    set driver [net_driver $net]
-    if {$driver eq "NULL"} {
+# CHAIN ENDS
+# Each chain takes the known rising-edge flop nearest its scan_out pad as
+# its last unit, wherever that flop stands. A flop that drives a clock mux
+# or buffer (echo_div) is left out, to keep the pad's wire off a clock.
+proc feeds_clock {flop clock_cells} {
+  foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+    if {[dict exists $clock_cells [$iterm getInst]]} {
       return 1
     }
-    set master_name [[[$driver getInst] getMaster] getName]
-    if {[string match sg13g2_tie* $master_name]} {
-      return 0
+  }
+  return 0
+}
+
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set finish [cell_centre [[pad_iterm $block "scan_out\[$chain\]" c2p] getInst]]
+  set last -1
+  set index 0
+  foreach unit $units {
+    set flop [lindex $unit 3 end]
+    if {$flop_edge($flop) eq "rise" && ![dict exists $unknown [[$flop findITerm Q] getNet]]
+        && ![feeds_clock $flop $clock_cells]
+        && ($last < 0 || [distance $unit $finish] < [distance [lindex $units $last] $finish])} {
+      set last $index
     }
-    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master_name]} {
-      return 1
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
+    incr index
+  }
+  set chain_end($chain) {}
+  if {$last < 0} {
+    puts "scan stitch: warning, no flop known after reset is left to end chain $chain"
+  } else {
+    set chain_end($chain) [lindex $units $last]
+    set units [lreplace $units $last $last]
   }
 }
 
+# STRIPS OF EQUAL SIZE, WEST TO EAST
+set units [lsort -integer -index 0 $units]
+set flops_per_chain [expr {double([llength $flops]) / $chain_count}]
+set boundaries {}
+set total 0.0
+for {set chain 0} {$chain < $chain_count} {incr chain} {
+  set region($chain) {}
+  set total [expr {$total + $flops_per_chain - [llength [lindex $chain_end($chain) 3]]}]
+  lappend boundaries $total
+}
+set filled 0
+foreach unit $units {
+  set size [llength [lindex $unit 3]]
+  set chain 0
+  while {$chain < $chain_count - 1 && $filled + $size / 2.0 >= [lindex $boundaries $chain]} {
+    incr chain
+  }
+  lappend region($chain) $unit
+  incr filled $size
+}
+
+# ORDER
+# Each chain is built nearest neighbour first, from the falling-edge flop if
+# its strip holds one and else from its scan_in pad. It keeps to one branch
+# until that branch is used up, and the branch of its end comes last. A few
+# rounds of 2-opt then shorten each branch's stretch, whose ends stay in
+# place.
 for {set chain 0} {$chain < $chain_count} {incr chain} {
   set start [cell_centre [[pad_iterm $block "scan_in\[$chain\]" p2c] getInst]]
   set first_branch {}
@@ -225,34 +322,28 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
       break
     }
   }
-  set path [nearest_first $region($chain) $start $first_branch]
 
   set stretches {}
   set stretch {}
-  foreach unit $path {
+  foreach unit [nearest_first $region($chain) $start $first_branch] {
     if {[llength $stretch] > 0 && [lindex $unit 2] ne [lindex $stretch end 2]} {
       lappend stretches $stretch
       set stretch {}
     }
     lappend stretch $unit
   }
-
-  # The chain ends on the flop with a reset nearest its scan_out pad, so
-  # that scan_out is known once rst_n has been applied.
-  set finish [cell_centre [[pad_iterm $block "scan_out\[$chain\]" c2p] getInst]]
-  set last -1
-  set index 0
-  foreach unit $stretch {
-    if {[has_reset [lindex $unit 3 end]]
-        && ($last < 0 || [distance $unit $finish] < [distance [lindex $stretch $last] $finish])} {
-      set last $index
-    }
-    incr index
-  }
-  if {$last >= 0} {
-    set stretch [concat [lreplace $stretch $last $last] [list [lindex $stretch $last]]]
-  }
   lappend stretches $stretch
+
+  set last $chain_end($chain)
+  if {$last ne ""} {
+    set index [lsearch -exact [lmap stretch $stretches {lindex $stretch 0 2}] [lindex $last 2]]
+    if {$index < 0} {
+      lappend stretches [list $last]
+    } else {
+      set moved [concat [lindex $stretches $index] [list $last]]
+      set stretches [concat [lreplace $stretches $index $index] [list $moved]]
+    }
+  }
 
   set order($chain) {}
   foreach stretch $stretches {
