@@ -26,15 +26,23 @@ lockup latch. A few flops are placed by rule rather than by distance:
   reset_sync) is stitched straight into its second stage. No first stage
   can then feed a lockup latch or a scan_out pad, which the crossing check
   would take as a second load on the synchroniser.
-- Each chain ends on the flop with a reset nearest its scan_out pad, so
-  that scan_out is known once rst_n has been applied in the function.
+- Each chain ends on a flop that is known once rst_n has been applied, so
+  that scan_out is never unknown in the function. We carry an unknown
+  forward from the SRAM outputs and the flops without a reset, through
+  logic and through the D, RESET_B and CLK pins of flops, and take the
+  rising-edge flop that it never reaches nearest the scan_out pad. Flops
+  that drive a clock (echo_div) are left out. In the last run only 36 flops
+  qualified, all in the clock wrapper, the capture unit and the ring port,
+  and the chains ended on the second stages of the core, echo and ring
+  reset synchronisers and on div_phase.
 
 The scan_out pads are driven by constant zeros in the RTL. Stitching moves
 each pad's c2p onto its chain's last Q. The tie cell stays, because it
 drives other constants too.
 
 On one placement, bands of a serpentine gave 125 mm of scan wire and
-nearest neighbour with 2-opt gave 83 mm, so we use the latter.
+nearest neighbour with 2-opt gave 83 mm, so we use the latter. The chain
+ends cost about 2 mm more, since most of them lie in the clock wrapper.
 
 Clock branches
 ~~~~~~~~~~~~~~
@@ -45,7 +53,7 @@ buffer or an inverter. In the last run the branches were:
 =================================  ======  ================================
 Branch (root cell)                 Flops   Clock in the function
 =================================  ======  ================================
-``u_pass_gate`` (clock gate)       2,748   clk_pass
+``u_pass_gate`` (clock gate)       2,532   clk_pass
 ``u_pad_core_clk``                 1,010   core_clk, ungated
 ``u_acc_gate`` (clock gate)        250     clk_acc
 ``u_adc_mux`` (clock mux)          192     adc_clk
@@ -103,32 +111,32 @@ chains show up. A chain passes when every bit appears at its scan_out
 exactly its shift length later, with no X or Z. Before the simulation the
 script checks the chains file itself: the order, a falling-edge flop only
 at a chain's head, no lockup latch at a chain's end and no first stage
-ahead of a latch or a scan_out pad. ``make -f tools/scan.mk scan-shift``
-runs it on ``build/place/checks/epu_chip.v``, and ``tools/scan.mk`` holds
-the simulator's command line.
+ahead of a latch or a scan_out pad. ``make scan-shift`` runs it on
+``build/place/checks/epu_chip.v``, and ``tools/scan.mk`` holds the
+simulator's command line.
 
 Last run, on the placed netlist:
 
 =====  =====  =======  ============  ==========  ============  ==========
 Chain  Flops  Lockups  Shift length  Scan wire   Bits checked  Mismatches
 =====  =====  =======  ============  ==========  ============  ==========
-0      1,079  3        1,079         22.6 mm     1,143         0
-1      1,078  2        1,078         19.9 mm     1,143         0
-2      1,079  2        1,079         19.9 mm     1,143         0
-3      1,079  4        1,078         22.6 mm     1,143         0
+0      1,025  3        1,025         20.6 mm     1,089         0
+1      1,024  2        1,024         22.7 mm     1,089         0
+2      1,025  3        1,025         19.4 mm     1,089         0
+3      1,025  4        1,024         23.9 mm     1,089         0
 =====  =====  =======  ============  ==========  ============  ==========
 
 The scan wire is the sum of the Manhattan distances between neighbours in
 each chain after detailed placement, without the hops to and from the pads.
 The same check also passed on a copy of that database with a clock tree
-built in scratch (759 buffers, leaves at unequal depths), so it does not
-rely on the clock nets being unbuffered.
+built in scratch (691 buffers, 1.2 ns of skew, so leaves at unequal
+depths). It does not rely on the clock nets being unbuffered.
 
 We saw it fail on bad inputs:
 
-- A chains file with one flop of chain 2 left out gave 564 mismatches on
+- A chains file with one flop of chain 2 left out gave 537 mismatches on
   chain 2, the walking one arriving one cycle late.
-- A netlist with one SCD pin of chain 1 tied low gave 568 mismatches on
+- A netlist with one SCD pin of chain 1 tied low gave 540 mismatches on
   chain 1.
 - A chains file ending chain 0 on a synchroniser's first stage was refused
   before the simulation.
@@ -143,8 +151,8 @@ at every change and at every falling core_clk edge after the release, and
 echo_valid must stay 0. echo_data may be X until the first stream. The RTL
 runs with the kit's SRAM models and ``tb/cells/sg13g2_sim_cells.sv`` for the
 two kit cells and the pads that the RTL instantiates. A netlist runs with
-the kit's cell, pad and SRAM models. The targets are ``reset-xcheck-rtl``
-and ``reset-xcheck-netlist`` in ``tools/scan.mk``, the second on
+the kit's cell, pad and SRAM models. ``make reset-xcheck-rtl`` and
+``make reset-xcheck-netlist`` run it, the second on
 ``build/synth/epu_chip.v``.
 
 Note that rst_n starts at X and falls at time zero. A reset that is low from
@@ -152,30 +160,38 @@ the start of the simulation has no falling edge, and the asynchronous resets
 of the RTL would wait for their clocks. The echo domain's clock stands still
 during reset, so echo_valid would then stay X until after the release.
 
-=====================  ======
-Design                 Result
-=====================  ======
-RTL                    pass
-Synthesized netlist    pass
-Placed, stitched       pass
-=====================  ======
+==========================  ======
+Design                      Result
+==========================  ======
+RTL                         pass
+Synthesized netlist         pass
+Placed, stitched netlist    pass
+The same with a clock tree  pass
+==========================  ======
 
 We saw it fail on an RTL copy whose trig_sticky register (in regs) had lost
 its reset, and on a synthesized netlist with that flop's RESET_B tied high.
-Both times fault turned X 25 ns after the release and stayed X.
+Both times fault turned X 25 ns after the release and stayed X. It also
+failed on a stitched netlist whose chain 0 ended on a Load register fed
+from an SRAM, where scan_out[0] turned X 25 ns after the release. That led
+to the rule for chain ends above.
 
 Last run
 --------
 
-The figures above come from one run on commit ed63441, with the RTL files
-that were still uncommitted then (4,315 flops). The netlist was synthesized
-in a scratch folder and taken through ``flow/floorplan.tcl``,
-``flow/pdn.tcl`` and ``flow/place.tcl``, which stitches the chains.
+The figures above come from one run on commit abeb3a5, whose RTL was last
+changed in 43d3052 (4,099 flops). The netlist was synthesized with
+``tools/synth.tcl`` in a scratch folder and taken through
+``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl``, which
+stitches the chains. The layout checks of ``scripts/ci_flow_checks.tcl``
+passed on that placement in both modes.
 
 Not covered yet:
 
 - The routed netlist. Both checks take it once it exists.
 - Capture and pattern generation. The shift check proves only that every
   chain shifts.
-- Timing of the shift paths and the lockup latches. That is for static
-  timing in shift mode.
+- Timing of the shift paths and the lockup latches, which is for static
+  timing in shift mode. At placement with ideal clocks the tightest scan
+  path was scan_in[3] to the falling-edge register, with 2.8 ns of slack
+  in the 5 ns left by the 20 ns input delay.
