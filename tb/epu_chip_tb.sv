@@ -1597,13 +1597,12 @@ module epu_chip_tb;
     check_quiet("soft resets done");
   endtask
 
-  // A soft reset whose CTRL word completes near a chirp start, swept over the
-  // adc cycles around it. The chirp that starts there is lost and the one
-  // after it is measured; with CAP_RST the chirp before it may still finish.
-  task automatic sweep_soft_reset(input logic [31:0] bits, input int points);
+  // PROC_RST, set and cleared in consecutive frames, with the set word
+  // swept over the adc cycles around a chirp start. The chirp that starts
+  // there is lost and the one after it is measured.
+  task automatic sweep_proc_reset(input int points);
     int ordinal;
     int point_chirp;
-    realtime target;
     realtime chirp_start;
     realtime word_end;
 
@@ -1613,23 +1612,53 @@ module epu_chip_tb;
       point_chirp = ordinal + 2 + 3 * j;
       wait_chirps_started(point_chirp);
       chirp_start = u_adc.start_time[point_chirp - 1] + SAMPLES * adc_period;
-      target = chirp_start + (j - 4) * ring_period + 10.0;
-      wait_until(target - 40.5 * ring_period);
-      u_echo.cut_allowed = 1'b1;
+      wait_until(chirp_start + (j - 4) * ring_period + 10.0 - 40.5 * ring_period);
       fork
-        soft_reset(bits);
+        soft_reset(PROC_RST);
         begin
           @(posedge ring_sel);
           word_end = $realtime - u_ring.drive_delay + 40.0 * ring_period;
         end
       join
-      note($sformatf("CTRL %h set %0.1f ns from the edge of sample 0", bits, word_end - chirp_start));
+      note($sformatf("PROC_RST set %0.1f ns from the edge of sample 0", word_end - chirp_start));
       wait_chirps_finished(point_chirp + 2);
-      if ((bits & CAP_RST) != 0) begin
-        take_optional(point_chirp - 1, u_adc.end_time[point_chirp + 1]);
-      end
       take_repeat(point_chirp + 1);
-      u_echo.cut_allowed = 1'b0;
+    end
+    take_repeat(ordinal + 3 * points + 1);
+  endtask
+
+  // CAP_RST, set and cleared in consecutive frames, with the clear word swept
+  // over the adc cycles before a chirp start. The release needs the ring
+  // handshake and the adc synchroniser, so the window lies 100 to 300 ns
+  // ahead of sample 0. The chirp before is lost, the one that starts there may
+  // be taken whole or not at all, and the one after it is measured.
+  task automatic sweep_cap_release(input int points);
+    int ordinal;
+    int point_chirp;
+    realtime chirp_start;
+    realtime word_end;
+
+    u_adc.feed(0, 3 * points + 2, ordinal);
+    take_repeat(ordinal);
+    for (int j = 0; j < points; j++) begin
+      point_chirp = ordinal + 2 + 3 * j;
+      wait_chirps_started(point_chirp);
+      chirp_start = u_adc.start_time[point_chirp - 1] + SAMPLES * adc_period;
+      wait_until(chirp_start + (j - 7) * ring_period + 10.0
+                 - (40.0 + u_ring.gap_cycles + 40.5) * ring_period);
+      fork
+        soft_reset(CAP_RST);
+        begin
+          @(posedge ring_sel);
+          @(posedge ring_sel);
+          word_end = $realtime - u_ring.drive_delay + 40.0 * ring_period;
+        end
+      join
+      note($sformatf("CAP_RST cleared %0.1f ns from the edge of sample 0",
+                     word_end - chirp_start));
+      wait_chirps_finished(point_chirp + 2);
+      take_optional(point_chirp, u_adc.end_time[point_chirp + 1]);
+      take_repeat(point_chirp + 1);
     end
     take_repeat(ordinal + 3 * points + 1);
   endtask
@@ -1664,8 +1693,8 @@ module epu_chip_tb;
     load_tables();
     start_repeat();
     sweep_ring_phase();
-    sweep_soft_reset(PROC_RST, 6);
-    sweep_soft_reset(CAP_RST, 6);
+    sweep_proc_reset(6);
+    sweep_cap_release(6);
     wait_stream_done();
     check_quiet("sweeps done");
   endtask
