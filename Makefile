@@ -70,6 +70,8 @@ PLACE_DEF := $(BUILD)/place/$(TOP).def
 
 ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
+-include flow/backend.mk
+-include flow/finish.mk
 else
 floorplan place:
 	@echo "flow/flow.mk is missing, so there is no layout flow yet"; exit 1
