@@ -664,6 +664,9 @@ module epu_chip_tb;
   bit record_stream;
   int record_requests;
   int records_served;
+  int readout_scene;
+  int readout_hold;
+  int readout_next_slot;
 
   task automatic take_record(input int scene, input int measurement, input int mode,
                              input int last_ordinal, input bit stream_expected);
@@ -679,6 +682,9 @@ module epu_chip_tb;
   initial begin
     record_requests = 0;
     records_served = 0;
+    readout_scene = -1;
+    readout_hold = -1;
+    readout_next_slot = -1;
     forever begin
       wait (record_requests != records_served);
       check_record(record_scene, record_measurement, record_mode, record_last_ordinal,
@@ -704,6 +710,7 @@ module epu_chip_tb;
     logic [31:0] model_peak;
     logic [31:0] model_phase;
     bit seeded;
+    bit held;
     logic [15:0] step;
 
     what = $sformatf("%s measurement %0d", scene_name[scene], measurement);
@@ -745,6 +752,20 @@ module epu_chip_tb;
     if (irq !== 1'b0) begin
       fail($sformatf("%s: irq still high after RES_INFO was read", what));
     end
+
+    // With readout_hold on this measurement the next record comes before the
+    // rest is read, and the read buffer must still hold this one.
+    held = measurement == readout_hold && scene == readout_scene;
+    if (held) begin
+      u_echo.next_slot = readout_next_slot;
+      deadline = $realtime + 2 * SAMPLES * adc_period;
+      while (irq_count <= irq_taken && $realtime < deadline) begin
+        #(200.0);
+      end
+      if (irq_count <= irq_taken) begin
+        fail($sformatf("%s: no next record to read across", what));
+      end
+    end
     ring_read(ADDR_RES_DIST, value);
     compare({what, " RES_DIST"}, value, want_distance);
     ring_read(ADDR_RES_RATE, value);
@@ -782,14 +803,15 @@ module epu_chip_tb;
     records_checked++;
 
     if (stream_expected) begin
-      if (u_echo.streams_started != streams_seen + 1) begin
+      if (u_echo.streams_started != streams_seen + (held ? 2 : 1)) begin
         fail($sformatf("%s: %0d echo streams after the record, expected 1", what,
                        u_echo.streams_started - streams_seen));
       end
+      streams_seen++;
     end else if (u_echo.streams_started != streams_seen) begin
       fail($sformatf("%s: echo stream without STREAM_EN", what));
+      streams_seen = u_echo.streams_started;
     end
-    streams_seen = u_echo.streams_started;
   endtask
 
   task automatic wait_stream_done();
@@ -1206,6 +1228,9 @@ module epu_chip_tb;
     configure(halfbin);
     measure(halfbin, 0, setup_of(halfbin, 7), FROM_MODEL, 1'b0);
     configure(sweep);
+    readout_scene = sweep;
+    readout_hold = 3;
+    readout_next_slot = scene_slot[sweep] + 4;
     measure(sweep, 0, setup_of(sweep, 7), FROM_MODEL, 1'b0);
     configure(dropout);
     measure(dropout, 0, setup_of(dropout, 7), FROM_MODEL, 1'b0);
@@ -1322,6 +1347,13 @@ module epu_chip_tb;
     #(200.0);
     if (irq !== 1'b1) begin
       fail("irq low with IRQ_EN and RESULT_READY set");
+    end
+    clear_status('0);
+    expect_status(RESULT_READY, RESULT_READY, "RESULT_READY after writing zero");
+    clear_status(RESULT_READY);
+    expect_status(RESULT_READY, '0, "RESULT_READY after writing one");
+    if (irq !== 1'b0) begin
+      fail("irq high after RESULT_READY was cleared");
     end
     irq_taken = irq_count - 1;
     take_repeat(-1);
