@@ -19,7 +19,14 @@ module reset_sync (
     end
   end
 
-  // Scan shift and capture see the pad reset directly.
-  assign rst_sync_n = test_mode ? rst_n : stage2;
+  // Scan shift and capture see the pad reset directly. The bypass is a mux
+  // cell, so synthesis cannot merge it into gates that would give the raw
+  // reset a path around the synchroniser in functional mode.
+  clock_mux u_bypass (
+    .clk0(stage2),
+    .clk1(rst_n),
+    .select(test_mode),
+    .clk(rst_sync_n)
+  );
 
 endmodule
