@@ -28,6 +28,7 @@ module ring_port (
   logic header_end;
   logic word_end;
   logic read_load;
+  logic read_take;
   logic read_next;
   logic issue_read;
 
@@ -43,6 +44,10 @@ module ring_port (
   assign header_end = ring_sel && !header_done && count == 5'd7;
   assign word_end = ring_sel && header_done && frame_write && count == 5'd7;
   assign read_load = ring_sel && header_done && !frame_write && count == 5'd15;
+  // Read data is taken only behind the synchronised acknowledgement, so the
+  // held word is never sampled while it may change. At the specified clocks
+  // the answer is back two cycles before this point; a late one reads as 0.
+  assign read_take = read_load && !pending;
   assign read_next = ring_sel && header_done && !frame_write && count == 5'd16;
   assign issue_read = read_want && !pending;
 
@@ -71,14 +76,16 @@ module ring_port (
         header_done <= 1'b0;
       end
 
-      if (read_load) begin
+      if (read_take) begin
         shift <= {ack_rdata[30:0], ring_in};
+      end else if (read_load) begin
+        shift <= {31'd0, ring_in};
       end else if (ring_sel) begin
         shift <= {shift[30:0], ring_in};
       end
 
       sending <= ring_sel && (sending || read_load);
-      ring_out <= ring_sel && (read_load ? ack_rdata[31] : sending && shift[31]);
+      ring_out <= ring_sel && (read_load ? read_take && ack_rdata[31] : sending && shift[31]);
     end
   end
 

@@ -59,6 +59,73 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and stitched by location after global placement"
 
+# CROSSINGS
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "the chip reset asserts at once and is released by a two-flop synchroniser in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in test mode the reset synchronisers are bypassed, so the pad reset drives every register directly and the tester holds it"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.wr_gray", "u_core.u_fifo.rd_gray"]
+reason = "Gray-coded FIFO pointers, one bit changing a word"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.clear_hold", "u_core.u_fifo.u_clear_sync.q"]
+reason = "soft-reset request into adc_clk and its acknowledgement back, levels held until seen"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fifo.u_fifo_ovf_sync.src_toggle", "u_core.u_fifo.u_trig_early_sync.src_toggle"]
+reason = "status pulses carried as toggles"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_ring.req_toggle", "u_core.u_bridge.ack_toggle"]
+reason = "ring handshake toggles, one a word"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fifo.mem"]
+to = ["u_core.u_fifo.rd_data"]
+reason = "FIFO words, read only behind the synchronised write pointer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_ring.req_write", "u_core.u_ring.req_addr", "u_core.u_ring.req_wdata"]
+to = ["u_core.u_bridge.reg_write", "u_core.u_bridge.reg_addr", "u_core.u_bridge.reg_wdata"]
+reason = "ring request word, held until acknowledged and taken behind the synchronised request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_regs.reg_rdata"]
+to = ["u_core.u_ring.ring_out", "u_core.u_ring.shift"]
+reason = "read data held by the core and taken behind the synchronised acknowledgement toggle"
+
+# STRUCTURE
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches where a scan chain passes from one clock branch to another"
+
+# OUTPUT PADS
+# No output pad's Liberty limits reach the 10 pF board load, though its
+# tables reach 15 pF, so the outside pins are held to the tables' range.
+
+[[timing.macro_pin]]
+name = ["u_pad_ring_out/pad", "u_pad_irq/pad", "u_pad_fault/pad", "u_pad_echo_clk/pad", "u_pad_echo_valid/pad", "g_pad_echo_data[*].u_pad/pad", "g_pad_scan_out[*].u_pad/pad"]
+reason = "the board's 10 pF load lies beyond the output pad's Liberty limit of 2.1 pF and 1.2 ns but within its tables"
+
 # POWER
 
 [power]
