@@ -11,7 +11,7 @@ module adc_source (
   localparam int MAX_ORDINALS = 1024;
 
   // SETTINGS
-  realtime drive_delay = 6.0;
+  realtime drive_delay = 6.0;  // adc_data and chirp_trig may arrive 2 to 22 ns after the edge
   realtime adc_period = 50.0;
 
   // SCENE
@@ -104,6 +104,9 @@ module adc_source (
 
   // CYCLE ENGINE
   always @(posedge adc_clk) begin
+    realtime edge_time;
+
+    edge_time = $realtime;
     if (position == SAMPLES - 1) begin
       end_time[ordinal] = $realtime;
       chirps_finished = ordinal + 1;
@@ -120,7 +123,7 @@ module adc_source (
         fail("chirp log overflow");
         ordinal = MAX_ORDINALS - 1;
       end
-      start_time[ordinal] = $realtime - drive_delay + adc_period;
+      start_time[ordinal] = edge_time + adc_period;
       base = next_chirp * SAMPLES;
       next_chirp = (next_chirp + 1) % scene_chirps;
       position = 0;

@@ -325,7 +325,7 @@ module epu_chip_tb;
   // the first one that the port takes after its two-flop reset release.
   task automatic wait_first_ring_cycle();
     @(posedge ring_clk);
-    #(u_ring.drive_delay + 1.0);
+    #(ring_period / 4.0);
   endtask
 
   task automatic wait_until(input realtime moment);
@@ -1423,7 +1423,7 @@ module epu_chip_tb;
       end
       begin
         @(posedge ring_sel);
-        word_end = $realtime - u_ring.drive_delay + (read ? 17.0 : 40.0) * ring_period;
+        word_end = u_ring.edge_time + (read ? 17.0 : 40.0) * ring_period;
         wait_until(word_end + (step - 8) * core_period + 2.5);
         assert_reset();
         #(195.0);
@@ -1649,7 +1649,7 @@ module epu_chip_tb;
         soft_reset(PROC_RST);
         begin
           @(posedge ring_sel);
-          word_end = $realtime - u_ring.drive_delay + 40.0 * ring_period;
+          word_end = u_ring.edge_time + 40.0 * ring_period;
         end
       join
       note($sformatf("PROC_RST set %0.1f ns from the edge of sample 0", word_end - chirp_start));
@@ -1683,7 +1683,7 @@ module epu_chip_tb;
         begin
           @(posedge ring_sel);
           @(posedge ring_sel);
-          word_end = $realtime - u_ring.drive_delay + 40.0 * ring_period;
+          word_end = u_ring.edge_time + 40.0 * ring_period;
         end
       join
       note($sformatf("CAP_RST cleared %0.1f ns from the edge of sample 0",
@@ -1789,7 +1789,6 @@ module epu_chip_tb;
     if (random_state == 0) begin
       random_state = 1;
     end
-    u_ring.period = ring_period;
     u_adc.adc_period = adc_period;
     u_echo.core_period = core_period;
 

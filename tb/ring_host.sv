@@ -19,9 +19,7 @@ module ring_host (
   localparam int WORDS = 1024;
 
   // SETTINGS
-  realtime period = 40.0;
-  realtime drive_delay = 4.0;
-  realtime settle_time = 13.0;  // ring_out is valid 12 ns after the edge
+  realtime drive_delay = 4.0;  // ring_sel and ring_in may arrive 0 to 18 ns after the edge
   int gap_cycles = 2;
 
   // STATE
@@ -36,14 +34,13 @@ module ring_host (
   int errors;
   bit checking;
   bit busy;
-  longint edge_count;
+  realtime edge_time;     // latest rising edge
 
   // time of each captured bit 31, for reads that race a rewrite
   realtime word_time [0:WORDS-1];
 
-  logic out_settled;
-  logic out_late;
-  logic reset_seen;
+  logic out_falling;
+  logic reset_falling;
 
   initial begin
     ring_sel = 1'b0;
@@ -57,10 +54,9 @@ module ring_host (
     errors = 0;
     checking = 1'b0;
     busy = 1'b0;
-    edge_count = 0;
-    out_settled = 1'b0;
-    out_late = 1'b0;
-    reset_seen = 1'b0;
+    edge_time = 0.0;
+    out_falling = 1'b0;
+    reset_falling = 1'b0;
     for (int i = 0; i < WORDS; i++) begin
       words[i] = '0;
       word_time[i] = 0.0;
@@ -74,38 +70,34 @@ module ring_host (
     end
   endtask
 
-  // RING_OUT SAMPLING
-  // ring_out is read twice a cycle, after its valid time and 1 ns before the
-  // next edge; the second value is the one the host takes at that edge.
-  always @(posedge ring_clk) begin
-    logic reset_at_edge;
-
-    reset_at_edge = rst_n;
-    #(settle_time);
-    out_settled = ring_out;
-    reset_seen = !rst_n || !reset_at_edge;
-    #(period - settle_time - 1.0);
-    out_late = ring_out;
-    reset_seen = reset_seen || !rst_n;
-    if (checking && !reset_seen && out_settled !== out_late) begin
-      fail("ring_out changed later than its valid time");
-    end
+  // CYCLE ENGINE
+  // ring_out is taken at the rising edge, before the design's registers
+  // update there, and must already have had that value at the falling edge.
+  always @(negedge ring_clk) begin
+    out_falling = ring_out;
+    reset_falling = rst_n;
   end
 
-  // CYCLE ENGINE
   always @(posedge ring_clk) begin
-    edge_count++;
+    logic sampled;
+    logic in_reset;
+
+    sampled = ring_out;
+    in_reset = !rst_n || !reset_falling;
+    edge_time = $realtime;
 
     if (checking) begin
-      if (reset_seen && out_late !== 1'b0) begin
+      if (in_reset && sampled !== 1'b0) begin
         fail("ring_out high while rst_n is low");
-      end else if (!current.may_be_high && out_late !== 1'b0) begin
+      end else if (!current.may_be_high && sampled !== 1'b0) begin
         fail("ring_out high outside read data");
+      end else if (!in_reset && sampled !== out_falling) begin
+        fail("ring_out changed after the falling edge");
       end
     end
 
     if (current.capture) begin
-      shift = {shift[30:0], out_late};
+      shift = {shift[30:0], sampled};
       if (shift_bits == 0 && captured_words < WORDS) begin
         word_time[captured_words] = $realtime;
       end
