@@ -13,6 +13,7 @@ foreach lef $lef_files {
 }
 read_verilog $netlist
 link_design $design
+set_dont_use $dont_use_cells
 
 set db [ord::get_db]
 set block [ord::get_db_block]

@@ -140,7 +140,9 @@ create_blockage -soft -region [list $spine_x0 [expr {$core_offset + $row_y(1) - 
 # those, and their logic follows.
 set band_y0 [expr {$core_offset + $row0_height + $halo}]
 set band_y1 [expr {$core_offset + $row_y(1) - $halo}]
-set east_x0 [expr {$core_offset + $table_x1 + $halo}]
+# The east regions start one site clear of the table column's halo, since
+# a region that touches a macro's keep-out counts the macro as inside.
+set east_x0 [expr {$core_offset + $table_x1 + $halo + $site_width}]
 set core_x1 [expr {$core_offset + $core_width}]
 set core_y1 [expr {$core_offset + $core_height}]
 set regions [list \

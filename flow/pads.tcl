@@ -118,7 +118,12 @@ connect_by_abutment
 
 # BOND PADS
 # Each bond pad abuts the outer edge of its pad cell, where the pad pin
-# runs from Metal2 to TopMetal2.
-place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $placed_pads
+# runs from Metal2 to TopMetal2. Tools differ in how this command escapes
+# bus brackets in names, so it is given patterns with ? in their place.
+set bond_pads {}
+foreach name $placed_pads {
+  lappend bond_pads [regsub -all {\\?[][]} $name ?]
+}
+place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bond_pad_size}]] $bond_pads
 
 remove_io_rows

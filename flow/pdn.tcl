@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage_dir $build_dir/pdn
 file mkdir $stage_dir
 read_db $build_dir/floorplan/$design.odb
+set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
 set dbu [$block getDefUnits]
@@ -122,18 +123,36 @@ set vss_outer [expr {$offset_dbu + $width_dbu}]
 set vdd_inner [expr {$vss_outer + $spacing_dbu}]
 set vdd_outer [expr {$vdd_inner + $width_dbu}]
 
+# Master coordinates go into the die by the instance's orientation and the
+# corner of its outline, which stays portable where Tcl has no Rect type.
+proc to_die {inst x y} {
+  set master [$inst getMaster]
+  set w [$master getWidth]
+  set h [$master getHeight]
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0     {set point [list $x $y]}
+    R90    {set point [list [expr {$h - $y}] $x]}
+    R180   {set point [list [expr {$w - $x}] [expr {$h - $y}]]}
+    R270   {set point [list $y [expr {$w - $x}]]}
+    MX     {set point [list $x [expr {$h - $y}]]}
+    MY     {set point [list [expr {$w - $x}] $y]}
+    MXR90  {set point [list $y $x]}
+    MYR90  {set point [list [expr {$h - $y}] [expr {$w - $x}]]}
+  }
+  list [expr {[$box xMin] + [lindex $point 0]}] [expr {[$box yMin] + [lindex $point 1]}]
+}
+
 proc pin_shape {inst pin layer side} {
-  set transform [$inst getTransform]
   set best {}
   foreach mpin [[[$inst getMaster] findMTerm $pin] getMPins] {
     foreach box [$mpin getGeometry] {
       if {[$box getTechLayer] ne $layer} {
         continue
       }
-      set rect [odb::Rect]
-      $rect init [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-      $transform apply $rect
-      set shape [list [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+      lassign [to_die $inst [$box xMin] [$box yMin]] ax ay
+      lassign [to_die $inst [$box xMax] [$box yMax]] bx by
+      set shape [list [expr {min($ax, $bx)}] [expr {min($ay, $by)}] [expr {max($ax, $bx)}] [expr {max($ay, $by)}]]
       # keep the shape nearest the core
       set nearness [dict get {south {3 1} north {1 -1} west {2 1} east {0 -1}} $side]
       set value [expr {[lindex $nearness 1] * [lindex $shape [lindex $nearness 0]]}]

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] setup.tcl]
 set stage_dir $build_dir/place
 file mkdir $stage_dir
 read_db $build_dir/pdn/$design.odb
+set_dont_use $dont_use_cells
 
 set sdc constraints/$design.func.sdc
 if {[info exists ::env(SDC)]} {

@@ -61,8 +61,9 @@ foreach corner $timing_corners {
 
 # CELL CHOICE
 # Pads are barred because the resizer would take an input pad for a buffer.
-# The clock gates stay where the RTL put them.
-set_dont_use {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
+# The clock gates stay where the RTL put them. Each stage applies the list
+# once its design is loaded.
+set dont_use_cells {sg13g2_IOPad* sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold}
 
 # LAYERS
 set signal_layers Metal2-Metal5
