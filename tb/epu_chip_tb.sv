@@ -406,7 +406,8 @@ module epu_chip_tb;
     u_echo.cut_allowed = 1'b0;
   endtask
 
-  // The soft resets clear the tracker, as PROC_RST does, only where told.
+  // Set in one frame and cleared in the next, the shortest soft reset.
+  // PROC_RST also clears the tracker.
   task automatic soft_reset(input logic [31:0] bits);
     set_ctrl(ctrl_shadow | bits);
     set_ctrl(ctrl_shadow & ~bits);
@@ -540,9 +541,13 @@ module epu_chip_tb;
            | ENABLE;
   endfunction
 
+  // A table is loaded with ENABLE clear and no pass running.
   task automatic configure(input int scene);
     write_setup(scene);
     if (setup_of(scene, 8) != 0) begin
+      if ((ctrl_shadow & ENABLE) != 0) begin
+        set_ctrl(ctrl_shadow & ~ENABLE);
+      end
       $readmemh(case_path(scene_name[scene], "map.hex"), map_file);
       for (int i = 0; i < TABLE_WORDS; i++) begin
         tables[2 * TABLE_WORDS + i] = map_file[i];
@@ -879,11 +884,35 @@ module epu_chip_tb;
   endtask
 
   // TESTS
+  // One chirp beyond the scene keeps every pass of it under the next chirp.
+  // That chirp is chirp 0 again, so its record is the model's first with the
+  // tracker carried on. The power window runs from the first pass to the
+  // record of the last pass that had a chirp under it.
   task automatic test_workload();
+    int scene;
+    int measurements;
+    int ordinal;
+    realtime window_end;
+
     watchdog_limit = 12.0e6;
     power_up();
     load_tables();
-    run_scene("workload");
+    load_scene("workload", scene);
+    configure(scene);
+    measurements = setup_of(scene, 7);
+    use_samples(scene);
+    u_adc.feed(0, measurements + 1, ordinal);
+    for (int m = 0; m < measurements; m++) begin
+      expect_curve(scene, m);
+      take_record(scene, m, FROM_MODEL, ordinal + m, 1'b1);
+    end
+    window_end = irq_time[(irq_count - 1) % 256];
+    expect_curve(scene, 0);
+    take_record(scene, 0, PREDICT, ordinal + measurements, 1'b1);
+    wait_stream_done();
+    check_quiet("workload done");
+    $display("FIGURE power_from_ns %0d", int'(u_adc.end_time[ordinal]));
+    $display("FIGURE power_to_ns %0d", int'(window_end));
   endtask
 
   task automatic test_avg64();
