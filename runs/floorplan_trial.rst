@@ -111,9 +111,10 @@ than 5 um for more than 50 um.
 Open
 ----
 
-- The early sign-off run stops reading the DEF, because it takes the flow
-  platform's technology LEF, whose via rules have other names. It passes
-  with the kit's own LEFs named under [platform].
+- The early sign-off run first stopped reading the DEF, because it took
+  the flow platform's technology LEF, whose via rules have other names.
+  With the kit's own LEFs named in the sign-off configuration it passes
+  (lock, sdc, constrained, exceptions).
 - No DRC has been run on the pad ring, the pad links or the grid; there
   is no GDS yet.
 - The drop figures rest on a uniform activity and ideal clocks, not on the
