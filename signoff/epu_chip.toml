@@ -128,5 +128,19 @@ reason = "the board's 10 pF load lies beyond the output pad's Liberty limit of 2
 
 # POWER
 
+# The power window runs from the last accumulated sample of a measurement to
+# its record, with the next chirp arriving at 20 MS/s, so the figure is the
+# pass's own power and not an average over idle time.
 [power]
 workload = "test=workload"
+from_ns = "power_from_ns"
+to_ns = "power_to_ns"
+
+# Feed points on the core supply pads' links into the core ring.
+[power.sources]
+VDD = [["TopMetal2", 2903.760, 1564.000], ["TopMetal2", 1048.000, 2907.240],
+       ["TopMetal2", 2008.000, 2907.240], ["TopMetal2", 990.000, 351.120],
+       ["TopMetal2", 2126.000, 351.120], ["TopMetal2", 351.120, 1622.000]]
+VSS = [["TopMetal2", 2877.760, 1682.750], ["TopMetal2", 1241.510, 2881.240],
+       ["TopMetal2", 2213.510, 2881.240], ["TopMetal2", 1138.310, 377.120],
+       ["TopMetal2", 2258.610, 377.120], ["TopMetal2", 377.120, 1758.860]]
