@@ -1432,7 +1432,6 @@ module epu_chip_tb;
     set_table_addr(TABLE_MAP, 200);
     cut_frame(1'b0, ADDR_TABLE_DATA, 2, 16 + 32 + 7);
     check_table_words(TABLE_MAP, 201, 1);
-    ring_write(ADDR_THRESHOLD, '0);
   endtask
 
   // rst_n across one ring word: the write of TABLE_ADDR, then an access in
@@ -1546,13 +1545,16 @@ module epu_chip_tb;
     expect_reg(ADDR_CTRL, '1, '0, "CTRL after rst_n with soft resets set");
     settle_after_reset();
 
-    // ring_sel dropped in each part of a frame
-    check_frame_cuts();
-
-    // tables again, then a measurement
+    // tables again, then ring_sel dropped in each part of a frame while a
+    // chirp is accumulated, and the measurement of that chirp
     load_tables();
     start_repeat();
     u_adc.feed(0, 1, ordinal);
+    wait_chirps_started(ordinal + 1);
+    #(2000.0);
+    check_frame_cuts();
+    ring_write(ADDR_THRESHOLD, setup_words[repeat_scene * 16 + 2]);
+    expect_status(MEAS_BUSY | PASS_BUSY | STICKY, MEAS_BUSY, "chirp under the cut frames");
     take_repeat(ordinal);
     wait_stream_done();
     check_quiet("resets done");
