@@ -70,7 +70,16 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=avg64",
+      "+test=counts",
+      "+test=tables",
+      "+test=modes",
+      "+test=tracker",
+      "+test=trig",
+      "+test=resets",
+      "+test=soft_resets",
+      "+test=sweeps"
     ]
   },
   "spec": "doc/specification.rst",
