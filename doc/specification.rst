@@ -387,3 +387,118 @@ In test mode the clock wrapper puts the adc_clk, ring_clk and echo_div
 registers on core_clk, the reset synchronisers are bypassed, and the clock
 gates open on scan_en. Four scan chains run from scan_in[3:0] to
 scan_out[3:0].
+
+Floorplan
+---------
+
+The die is square, 3,259 um on a side, with the seal ring, the pad ring and
+a core of 2,468.6 x 2,472.1 um whose lower left corner lies 393.1 um in
+from the die edge. From the die edge we keep 70 um for the seal ring, 70 um
+for the bond pads outside the pad cells, 180 um of pad cells and 70 um for
+the pad links and the two core rings. The core is sized for 53%
+utilization (standard cells at their scan twins' area plus macros, over the
+core): 0.56 mm2 of cells and 2.67 mm2 of macros give 6.10 mm2. The macro
+rows need 2.42 mm of core width, which this core leaves.
+
+=====  ============================================  ===========  ===============
+Row    Macros, west to east                          Orientation  Pins face
+=====  ============================================  ===========  ===============
+3      u_bank0, u_bank2, u_twid                      R0           down, north band
+2      u_bank1, u_bank3, u_map                       MX           up, north band
+1      u_acc0, u_acc1, u_win                         R0           down, south band
+0      u_acc2, u_acc3, u_curve                       MX           up, south band
+=====  ============================================  ===========  ===============
+
+Rows 2 and 3 face the north logic band, which holds the butterfly, the FFT
+control, the split and log step, the selection and the tracker, so the
+butterfly reaches all four banks and TWID. Rows 0 and 1 face the south
+band, with the ADC capture at its west end, the accumulator, and the echo
+stream at its east end beside CURVE and the east pads. A spine about 150 um
+wide runs north-south through rows 0 to 2 east of bank1 and acc0, and
+80 um channels run along the west and east core edges for the pad wiring.
+Every macro keeps a 20 um halo. The ring logic sits in the north-east
+gap of row 3.
+
+Metal1 to Metal4 are blocked over the macros and Metal5 runs east-west, so
+north-south signals pass only through the spine and the gaps. Signals are
+routed on Metal2 to Metal5, with Metal1 for pin access only.
+
+=====  ===========================================================  =====
+Side   Pads                                                         Count
+=====  ===========================================================  =====
+West   adc_clk, adc_data[15:0], one VDD and VSS pair in the middle,   21
+       IOVDD, IOVSS
+East   echo_clk, echo_data[15:0], echo_valid, one VDD and VSS pair    24
+       in the middle, two IOVDD, two IOVSS
+North  ring_clk, ring_sel, ring_in, ring_out, chirp_trig, irq,        13
+       fault, two VDD and VSS pairs, IOVDD, IOVSS
+South  core_clk at the west end, rst_n, test_mode, scan_en,           18
+       scan_in[3:0], scan_out[3:0], two VDD and VSS pairs, IOVDD,
+       IOVSS
+=====  ===========================================================  =====
+
+Power grid
+----------
+
+Core supply enters at the six VDD and six VSS pads, whose links join two
+core rings (VDD outer, VSS inner; TopMetal1 on the west and east sides,
+TopMetal2 on the north and south, 20 um wide and 6 um apart). TopMetal2
+straps run east-west over the whole core (10 um at a 100.8 um pitch) and
+TopMetal1 straps north-south (2.2 um at a 98.4 um pitch). In the logic
+bands the Metal1 rails are fed from the TopMetal1 straps by via stacks at
+every crossing, because Metal5 and Metal1 both run east-west. Over the
+macros, Metal5 straps (2 um) cross the macros' Metal4 supply stripes and
+join TopMetal1.
+
+The budget is derived from the peak workload's power of about 120 mW
+(100 mA at 1.2 V). The drop limit of 2% at 1.25 times that power is 1.6%
+(19.2 mV) at the workload's power, since static drop scales with current.
+Current density at 1.25 times the load must stay under 70% of the
+technology LEF's DC limits.
+
+=============  ==============  ===============
+Layer or via   DC limit        70% at 1.25 x
+=============  ==============  ===============
+Metal1         1 mA/um         0.56 mA/um at 1 x
+Metal2-Metal5  2 mA/um         1.12 mA/um
+Via1-Via4      0.4 mA a cut    0.22 mA a cut
+TopVia1        1.4 mA a cut    0.78 mA a cut
+TopMetal1      15 mA/um        8.4 mA/um
+TopMetal2      16 mA/um        8.96 mA/um
+=============  ==============  ===============
+
+Wide TopMetal2 lines (over 5 um) keep 5 um apart wherever they run side by
+side for over 50 um (the kit's TM2.bR), rings and straps included.
+
+Clock tree
+----------
+
+core_clk has its own trunk from the south-west pad to a root at the spine
+between the bands, with fishbone spines along the north and south bands and
+the tree builder below the taps. The budget at the slow corner is 0.3 ns in
+the pad, 1.0 ns on the trunk, 0.6 ns on the spines and 0.9 ns below, about
+2.8 ns against the limit of 3.5 ns, with skew under 0.3 ns against the
+limit of 0.6 ns. SRAM clock pins are no later than the registers that
+capture their read data. adc_clk, ring_clk and echo_div have small local
+trees beside their pads. Every clock net has a fanout of 8 at most.
+
+Timing budgets
+--------------
+
+=========================  ========================================================
+Path                       Budget
+=========================  ========================================================
+SRAM read                  7.4 ns access (7.7 ns for ACC) + 5% derate + setup +
+                           0.3 ns leaves 1.4 to 1.6 ns for wire and skew
+adc_data, chirp_trig       22 ns max and 2 ns min input delay against adc_clk
+ring_in, ring_sel          18 ns max and 0 ns min against ring_clk
+ring_out                   valid 12 ns after ring_clk (28 ns output delay)
+echo_data, echo_valid      9 ns max and 0 ns min against echo_clk at its pin
+rst_n, irq, fault          asynchronous, bounded by set_max_delay of 10 ns
+shift mode, every port     input 5 to 20 ns, output 20 ns, against core_clk at 50 ns
+=========================  ========================================================
+
+echo_clk rises 5 ns before each data change, so the host's capture falls
+15 ns into the window. With the output pads at about 4.8 ns into 10 pF on
+both the clock and the data, about 6 ns of setup and 5 ns of hold remain,
+less the skew between the pads.
