@@ -957,8 +957,8 @@ module epu_chip_tb;
         for (int j = 1; j < 3; j++) begin
           difference = int'(stream_copy[j * BINS + i]) - int'(stream_copy[i]);
           if (difference > COUNT_TOLERANCE || difference < -COUNT_TOLERANCE) begin
-            fail($sformatf("bin %0d: curve of count %0d differs from N = 1 by %0d", i, j,
-                           difference));
+            fail($sformatf("bin %0d: curve at N = %0d differs from N = 1 by %0d", i,
+                           j == 1 ? 16 : 5, difference));
           end
         end
       end
