@@ -72,6 +72,7 @@ ifneq ($(wildcard flow/flow.mk),)
 include flow/flow.mk
 -include flow/backend.mk
 -include flow/finish.mk
+-include flow/views.mk
 else
 floorplan place:
 	@echo "flow/flow.mk is missing, so there is no layout flow yet"; exit 1
@@ -174,6 +175,51 @@ ci-early: $(PLACE_DEF)
 
 ci-floorplan-check:
 	$(MAKE) --no-print-directory floorplan-check
+
+# SIGN-OFF
+# The chip is built to GDS and its views are written, then the sign-off
+# command runs whole and the project's own checks follow, each to its own
+# log. The own checks run even when the verdict fails, so that the summary
+# is complete. The netlist checks read the hand-off netlist.
+SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
+OWN_DIR := $(BUILD)/signoff/own
+FINAL_NETLIST := $(BUILD)/views/$(TOP).v
+OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density ir-scaled floorplan-check
+OWN_CHECK_SETTINGS := SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
+
+.PHONY: signoff own-checks current-density ir-scaled tm2-spacing
+
+signoff:
+	$(MAKE) --no-print-directory synth floorplan pdn place cts route gds views
+	@mkdir -p $(OWN_DIR); \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > $(BUILD)/signoff/run.log 2>&1; \
+	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff/run.log | tail -1); \
+	$(MAKE) --no-print-directory own-checks; own=$$?; \
+	echo "=== summary"; \
+	echo "sign-off command  $${verdict:-no verdict}, see $(BUILD)/signoff/run.log"; \
+	cat $(OWN_DIR)/summary.txt; \
+	case "$$verdict" in "SIGNOFF PASS" | "SIGNOFF OPEN") ;; *) exit 1 ;; esac; \
+	[ $$own -eq 0 ]
+
+own-checks:
+	@mkdir -p $(OWN_DIR); rm -f $(OWN_DIR)/summary.txt; passed=0; failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory $$check $(OWN_CHECK_SETTINGS) > $(OWN_DIR)/$$check.log 2>&1; then \
+	    result=PASS; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
+	  printf '%-17s %s  %s\n' $$check $$result "$$(tail -1 $(OWN_DIR)/$$check.log)" >> $(OWN_DIR)/summary.txt; \
+	done; \
+	cat $(OWN_DIR)/summary.txt; \
+	echo "own checks: $$passed passed, $$failed failed, logs in $(OWN_DIR)"; \
+	[ $$failed -eq 0 ]
+
+current-density:
+	python3 scripts/current_density.py --run $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG)
+
+ir-scaled:
+	python3 scripts/ir_scaled.py --report $(SIGNOFF_DIR)/report.json
+
+tm2-spacing:
+	python3 scripts/tm2_spacing.py $(BUILD)/final/$(TOP).gds
 
 # CLEAN
 clean:

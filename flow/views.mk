@@ -1,0 +1,56 @@
+# HAND-OFF VIEWS
+# The views are written from the final layout, which is the one sign-off
+# reads. VIEWS_DEF and VIEWS_GDS may name another layout for a trial.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_WORK := $(VIEWS_DIR)/work
+VIEWS_DEF ?= $(BUILD)/final/$(TOP).def
+VIEWS_GDS ?= $(BUILD)/final/$(TOP).gds
+
+VIEW_MODES := func shift
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+
+# Each corner is extracted with the kit's rules of its own RC corner.
+RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
+rc_rules = $(RC_RULES_DIR)/ihp-sg13g2.$(if $(filter slow_%,$(1)),max,$(if $(filter fast_%,$(1)),min,nom)).magic.rules
+
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+  $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
+VIEW_INPUTS := $(VIEWS_DEF) $(FLOW_SETUP) flow/views.tcl flow/views.mk $(SDC_FUNC) $(SDC_SHIFT)
+
+.PHONY: views
+
+views: $(VIEW_FILES)
+	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES))
+
+$(VIEWS_WORK)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(VIEW_INPUTS))
+
+# $(call view_step,STEP,OUT,LOG,SETTINGS)
+define view_step
+	@mkdir -p $(VIEWS_WORK)
+	BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) VIEW_DEF=$(VIEWS_DEF) VIEW_STEP=$(1) VIEW_OUT=$(2) $(4) \
+	  $(LAYPNR) -exit flow/views.tcl > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+endef
+
+$(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF)
+	$(call view_step,abstract,$(VIEWS_DIR)/$(TOP),$(VIEWS_WORK)/abstract.log,CORNERS=slow)
+
+$(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF)
+	$(call view_step,sdc,$(VIEWS_DIR)/$(TOP).$*,$(VIEWS_WORK)/sdc_$*.log,CORNERS=slow VIEW_SDC=constraints/$(TOP).$*.sdc)
+
+# The timing models are written from the func constraints without their
+# set_driving_cell line.
+VIEW_MODEL_SDC := $(VIEWS_WORK)/$(TOP).func.model.sdc
+
+$(VIEW_MODEL_SDC): $(SDC_FUNC)
+	@mkdir -p $(@D)
+	grep -v '^ *set_driving_cell' $< > $@
+
+$(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF) $(VIEW_MODEL_SDC)
+	$(call view_step,timing,$(VIEWS_DIR)/$(TOP)_$*,$(VIEWS_WORK)/timing_$*.log,\
+	  CORNERS=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_RC_RULES=$(call rc_rules,$*))
