@@ -1,0 +1,59 @@
+# CLOCK TREE
+# The stage times the slow and the fast corner together.
+CTS_DIR := $(BUILD)/cts
+CTS_DB := $(CTS_DIR)/$(TOP).odb
+CTS_DEF := $(CTS_DIR)/$(TOP).def
+
+CTS_INPUTS := $(FLOW_SETUP) flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+BACKEND_HOOKS := PRE_CTS_TCL POST_CTS_TCL
+BACKEND_ENV := $(FLOW_ENV) CORNERS='slow fast' \
+  $(foreach hook,$(BACKEND_HOOKS),$(hook)=$($(hook)))
+
+# $(call backend_stage,SCRIPT,LOG)
+define backend_stage
+	@mkdir -p $(dir $(2))
+	$(BACKEND_ENV) $(LAYPNR) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+endef
+
+.PHONY: cts clock-check clean-backend
+
+cts: $(CTS_DEF)
+
+$(CTS_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(CTS_INPUTS))
+
+$(CTS_DEF): $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
+	$(call backend_stage,flow/cts.tcl,$(CTS_DIR)/cts.log)
+	@grep -E '^(clock plan: trunk|clock plan: [0-9]|repair:)' $(CTS_DIR)/cts.log
+	@cat $(CTS_DIR)/timing.rpt
+
+$(CTS_DB): $(CTS_DEF)
+
+# CLOCK CHECK
+# Insertion and skew of core_clk after the tree, one session a corner.
+CLOCK_CHECK_DIR := $(CTS_DIR)/clock_check
+CLOCK_CHECK_INPUTS := $(CTS_DEF) scripts/clock_check.tcl $(SDC_FUNC) $(FLOW_SETUP)
+CLOCK_CHECK_CORNERS := slow typ fast
+
+clock-check: $(CLOCK_CHECK_DIR)/passed
+
+$(CLOCK_CHECK_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(CLOCK_CHECK_INPUTS))
+
+$(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(CTS_DEF)
+	rm -f $@
+	@failed=0; \
+	for corner in $(CLOCK_CHECK_CORNERS); do \
+	  BUILD_DIR=$(BUILD) CORNERS=$$corner $(LAYPNR) -exit scripts/clock_check.tcl \
+	    > $(CLOCK_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
+	  grep -E '^(clock check|FAIL|PASS)' $(CLOCK_CHECK_DIR)/$$corner.log \
+	    || { tail -10 $(CLOCK_CHECK_DIR)/$$corner.log; failed=1; }; \
+	done; \
+	[ $$failed -eq 0 ]
+	touch $@
+
+clean: clean-backend
+
+clean-backend:
+	rm -rf $(CTS_DIR)
