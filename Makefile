@@ -206,7 +206,7 @@ own-checks:
 	for check in $(OWN_CHECKS); do \
 	  if $(MAKE) --no-print-directory $$check $(OWN_CHECK_SETTINGS) > $(OWN_DIR)/$$check.log 2>&1; then \
 	    result=PASS; passed=$$((passed + 1)); else result=FAIL; failed=$$((failed + 1)); fi; \
-	  printf '%-17s %s  %s\n' $$check $$result "$$(tail -1 $(OWN_DIR)/$$check.log)" >> $(OWN_DIR)/summary.txt; \
+	  printf '%-17s %s  %s\n' $$check $$result "$$(grep -v '^make' $(OWN_DIR)/$$check.log | tail -1)" >> $(OWN_DIR)/summary.txt; \
 	done; \
 	cat $(OWN_DIR)/summary.txt; \
 	echo "own checks: $$passed passed, $$failed failed, logs in $(OWN_DIR)"; \
