@@ -189,6 +189,11 @@ module epu_chip_tb;
     end
   endtask
 
+  task automatic set_adc_period(input realtime period);
+    adc_period = period;
+    u_adc.adc_period = period;
+  endtask
+
   task automatic run_adc_clock(input realtime phase);
     adc_clk = 1'b0;
     #(phase);
@@ -1006,8 +1011,21 @@ module epu_chip_tb;
     expect_curve(five, 0);
     take_record(five, 0, PREDICT, first_five + 4, 1'b1);
     keep_stream(2);
-
     compare_counts();
+
+    // a measurement cut by a chirp that starts with ENABLE clear is
+    // discarded, and the next one counts its five chirps anew
+    u_adc.feed(0, 2, first_five);
+    wait_chirps_started(first_five + 1);
+    #(20000.0);
+    set_ctrl(ctrl_shadow & ~ENABLE);
+    wait_chirps_finished(first_five + 2);
+    #(2000.0);
+    expect_status(MEAS_BUSY | PASS_BUSY, '0, "after the discarded measurement");
+    set_ctrl(ctrl_shadow | ENABLE);
+    u_adc.feed(0, 5, first_five);
+    take_record(five, 0, PREDICT, first_five + 4, 1'b1);
+    wait_stream_done();
     check_quiet("counts done");
   endtask
 
@@ -1168,6 +1186,16 @@ module epu_chip_tb;
     if (fault !== 1'b1) begin
       fail("fault low with TABLE_BUSY set");
     end
+
+    // Both measurements took their setup before these writes, so neither
+    // pass may see them.
+    ring_write(ADDR_SETUP, 32'd7);
+    ring_write(ADDR_THRESHOLD, 32'hFFFF);
+    ring_write(ADDR_PHASE_SCALE, next_random());
+    ring_write(ADDR_ALPHA, next_random());
+    ring_write(ADDR_BETA, next_random());
+    set_ctrl(ctrl_shadow ^ (LARGEST | MAP_EN));
+    expect_status(PASS_BUSY, PASS_BUSY, "pass after the setup writes");
     take_record(scene, 0, FROM_MODEL, ordinal, 1'b1);
 
     // one CURVE burst beside the first stream and across the second rewrite
@@ -1178,6 +1206,8 @@ module epu_chip_tb;
     check_curve_read(scene_slot[scene], scene_slot[scene] + 1, u_adc.end_time[ordinal + 1],
                      record_time, "CURVE across the stream and its rewrite");
     take_record(scene, 1, FROM_MODEL, ordinal + 1, 1'b1);
+    write_setup(scene);
+    set_ctrl(scene_ctrl(scene));
     set_table_addr(TABLE_CURVE, 1000);
     u_ring.burst_read(ADDR_TABLE_DATA, 48);
     for (int i = 0; i < 48; i++) begin
@@ -1387,6 +1417,29 @@ module epu_chip_tb;
     irq_taken = irq_count - 1;
     take_repeat(-1);
     set_ctrl(ctrl_shadow | STREAM_EN);
+
+    // An adc_clk faster than the core clock fills the FIFO whatever the core
+    // does, so samples are lost and FIFO_OVF is set. The chirp starts with
+    // ENABLE clear and is discarded.
+    set_ctrl(ctrl_shadow & ~ENABLE);
+    fault_expected = 1'b1;
+    wait_until(u_adc.end_time[ordinal] + 1000.0);
+    set_adc_period(8.0);
+    u_adc.feed(0, 1, ordinal);
+    wait_chirps_finished(ordinal + 1);
+    set_adc_period(50.0);
+    #(2000.0);
+    expect_status(STICKY | MEAS_BUSY, FIFO_OVF, "after a chirp at 125 MHz");
+    if (fault !== 1'b1) begin
+      fail("fault low with FIFO_OVF set");
+    end
+    clear_status(FIFO_OVF);
+    fault_expected = 1'b0;
+    expect_status(STICKY, '0, "FIFO_OVF cleared");
+    set_ctrl(ctrl_shadow | ENABLE);
+    expect_curve(repeat_scene, 0);
+    u_adc.feed(0, 1, ordinal);
+    take_repeat(ordinal);
     check_quiet("trigger cases done");
   endtask
 
