@@ -1,0 +1,251 @@
+Sign-off
+========
+
+The EPU is signed off by the installed ``signoff`` command, configured in
+``signoff/epu_chip.toml`` with the locked limits of
+``signoff/epu_chip.limits.toml``, and by a few scripts of our own for the
+targets that the command does not measure. ``make signoff`` builds the chip
+from the committed files to GDS, writes the hand-off views, runs the
+command whole and then every own check.
+
+Running it
+----------
+
+=========================  ==================================================
+Command                    What it does
+=========================  ==================================================
+``make signoff``           synth, floorplan, pdn, place, cts, route, gds and
+                           views, then ``signoff run signoff/epu_chip.toml``
+                           and ``make own-checks``; prints a summary
+``make own-checks``        every own check, each to
+                           ``build/signoff/own/CHECK.log``
+``make views``             the hand-off views in ``build/views``
+``make current-density``   current density of the last sign-off run
+``make ir-scaled``         scaled static drop of the last sign-off run
+=========================  ==================================================
+
+``make signoff`` fails unless the command's verdict is SIGNOFF PASS or
+SIGNOFF OPEN and every own check passes. The own checks run even after a
+failed verdict, so that the summary is complete. The command's log goes to
+``build/signoff/run.log`` and its reports to ``build/signoff/epu_chip``.
+``SIGNOFF_DIR`` points the two grid checks at another run folder, such as
+one made with ``--only power,ir``.
+
+Targets
+-------
+
+Every figure below is at the slow corner unless the row says otherwise. A
+check that cannot run fails, so "not run yet" means that no layout has
+reached that check.
+
+======================  ==================  ======================  ==============================  ====
+Target                  Limit               Check                   Last figure                     Run
+======================  ==================  ======================  ==============================  ====
+Setup, func mode        WNS >= 0 at 10 ns   ``slack``               not run yet
+Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               not run yet
+Hold, both modes        >= 0, slow and      ``slack``               not run yet
+                        fast corners
+Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 5.26 mV, VSS 4.88 mV        A
+                        1.25 x the load     and ``ir_scaled.py``    (0.44%, 0.41%) at 1.25 x
+Current density         70% of the DC       ``current_density.py``  40.7% of DC (VDD Metal1 rail)   A
+                        limit at 1.25 x
+core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     not run yet
+                        the pad
+core_clk skew           <= 0.6 ns           ``clock_check.tcl``     not run yet
+                                            and ``clocks``
+Utilization             53% +- 3            ``check_floorplan.py``  53.5%, PASS                     C
+                                            (``placement`` gives
+                                            utilisation_pct)
+Signal layers           Metal1 to Metal5    ``routing`` and         Metal2 to Metal5, PASS          C
+                                            ``check_floorplan.py``
+TM2 spacing             5 um beside lines   ``tm2_spacing.py``      not run yet
+                        over 5 um wide for
+                        over 50 um
+Scan chains             every chain shifts  ``scan_shift_sim.py``   4 chains, 0 mismatches          B, C
+Four-state reset        no control output   ``reset_xcheck.py``     9 outputs known from 200 ns     B, C
+                        is X after reset                            to 5,200 ns, PASS
+======================  ==================  ======================  ==============================  ====
+
+Checks named without an extension (``slack``, ``ir``) are the sign-off
+command's own. The others are our scripts in ``scripts/``.
+
+Runs
+~~~~
+
+A
+  ``signoff run --only power,ir`` on a scratch copy of the configuration of
+  commit a2e9199, whose ``def`` named a scratch routing of the placed
+  database that ``make place`` had built before commit 64719e9. That
+  routing has no clock tree and stopped after three rounds of detailed
+  routing with 320 router markers, so its power and drop are estimates:
+  the workload gave 55.5 mW over the pass window, 42.6 mW of it in cells
+  and macros. The command itself cannot run power or ir on a placed DEF,
+  since it extracts parasitics first ("extraction found no routed net").
+B
+  The hand-off netlist written by ``make views`` from the same scratch
+  routing, with the chains file then in ``build/place``. The reset check
+  also passed on the RTL.
+C
+  ``make own-checks`` in a clean clone of commit eb94bed with a build
+  folder of its own, on that clone's placement and on a netlist that
+  ``make views`` wrote from it. The grid checks read run A there, and
+  clock-check and tm2-spacing failed, since neither the clock tree stage
+  nor the GDS existed in that commit.
+
+Sign-off command
+----------------
+
+The command runs every check of a block and judges each against the
+configuration and the locked limits. We list the groups only. ``signoff
+help checks`` gives each check in one line.
+
+==========  ==========================================================
+Group       Checks
+==========  ==========================================================
+function    design, bench, coverage, mutants, gatesim
+logic       size, equiv, rtl, structure, crossings, frozen
+layout      placement, macros, grid, routing, antenna, power, ir
+decks       drc, lvs
+timing      corners, parasitics, slack, clocks, electrical, sdc,
+            constrained, exceptions
+project     lock, rebuilt, levels, goals, faults, record
+==========  ==========================================================
+
+The static drop limit is tightened to 1.6% in the locked limits, which is
+the 2% target divided by 1.25, because static drop scales with current.
+
+Own checks
+----------
+
+``make own-checks`` runs these make targets in turn:
+
+===================  ==============================  ==================================
+Target               Script                          Reads
+===================  ==============================  ==================================
+``scan-shift``       ``scripts/scan_shift_sim.py``   hand-off netlist, chains file
+``reset-xcheck``     ``scripts/reset_xcheck.py``     RTL and hand-off netlist
+``clock-check``      ``scripts/clock_check.tcl``     clock tree database, each corner
+``tm2-spacing``      ``scripts/tm2_spacing.py``      final GDS
+``current-density``  ``scripts/current_density.py``  sign-off run's ir folder and DEF
+``ir-scaled``        ``scripts/ir_scaled.py``        sign-off run's report.json
+``floorplan-check``  ``scripts/check_floorplan.py``  placed DEF and floorplan outline
+===================  ==============================  ==================================
+
+The scan and reset checks are described in ``test.rst``.
+
+Current density
+~~~~~~~~~~~~~~~
+
+The ir check leaves ``ir/VDD.current.csv`` and ``ir/VSS.current.csv``, one
+row for each resistor of the solver, in amperes:
+
+``Node0 Layer, Node0 X location, Node0 Y location, Node1 Layer, Node1 X location, Node1 Y location, Current``
+
+The script scales every current by 1.25 and compares it with 70% of the
+technology LEF's DCCURRENTDENSITY of its layer. It reads the wires, vias,
+pins and components of the run's ``layout/final.def`` and the LEF files
+that the configuration names.
+
+- A row on one layer is a wire segment, judged in mA per um of width. The
+  width is that of the widest supply shape holding the segment. In wide
+  shapes, such as the rings, the pad links and the metal around large via
+  arrays, the solver puts several segments side by side, and each then
+  gets only its own strip of metal, up to halfway to the next parallel
+  segment. Segments closer than the layer's minimum width count as one.
+- A row between layers is a via connection. The solver joins a via to the
+  nearest nodes of each metal, which can lie up to a few um outside the
+  cut array, so every such row goes to the nearest via of that layer pair
+  within 5 um. The currents of a via's rows are summed and divided by its
+  cuts.
+- The grid's own metal is every special wire and via of the net. The bond
+  pads' block pins and the pins of the pad-ring cells (pads, fillers,
+  corners) are judged too, from their LEF shapes, as pad metal.
+- Segments on the pins of standard cells and SRAMs are the cells' own
+  metal and are counted but not judged.
+
+Any row that falls on none of these, a layer without a single-valued
+DCCURRENTDENSITY, an unread DEF construct (polygon, via pattern) or a
+wrong header fails the check. We saw it fail on these inputs:
+
+- ``--share 0.3`` on run A: 13 elements over, the Metal1 rails first.
+- A copy of run A's VSS file with a letter in a current: "cannot read ...
+  not a number".
+- A copy with one Metal1 row moved to y = 1.5 um: "lies on no supply metal
+  of VSS".
+- A technology LEF without the Metal2 to Metal5 limits: "no DCCURRENTDENSITY
+  value is read for the layer" for Metal3, Metal4 and Metal5.
+- A folder with no ir files: "cannot run".
+
+Worst element of each layer in run A, as a share of the DC limit at 1.25
+times the load:
+
+==========  ==========  =====================================================
+Layer       Worst       Where
+==========  ==========  =====================================================
+Metal1      40.7%       VDD rail at (2082, 1198), 0.44 um wide
+Via1-Via4   6.4%        VDD stack at (2091, 1198), 5 cuts each
+Metal5      5.7%        VDD strap over a macro at (1873, 2693), 2 um
+TopVia1     9.6%        VSS at (565, 1742), 2 cuts
+TopMetal1   9.9%        VDD west ring beside its feed point, 4.1 um strip
+TopVia2     1.2%        VSS TopMetal1 strap onto a TopMetal2 strap, 5 cuts
+TopMetal2   10.6%       VSS east pad link beside its feed point, 4.5 um strip
+Pad metal   under 0.1%  bond pads and pad-ring pins
+==========  ==========  =====================================================
+
+No element was over its limit. The Metal1 rails lead because each rail
+carries its row of cells to the next via stack.
+
+Scaled static drop
+~~~~~~~~~~~~~~~~~~
+
+``ir_scaled.py`` reads each rail's drop from the ir check's items in
+``report.json`` (such as "0.35 % (at most 1.6), 4.21 mV at ..."), scales it
+by 1.25 and holds it to 24 mV. It fails when the ir check or the figures
+ir_drop_pct and ir_drop_mv are missing, when a rail (VDD, VSS) has no
+drop, or when the worst rail differs from ir_drop_mv. We saw it fail on
+copies of run A's report without ir_drop_mv, without the ir check, with
+one rail's item unread, and with VDD raised to 21 mV (26.25 mV scaled).
+
+Hand-off views
+--------------
+
+``make views`` writes these from the final layout (``build/final``), the
+same DEF that sign-off reads. Each corner's session loads that corner
+alone, because a session with several corners gives the fast view the
+slow corner's clock-to-output.
+
+=================================  =============================================
+File in ``build/views``            Made by
+=================================  =============================================
+``epu_chip.gds``                   copy of ``build/final/epu_chip.gds``
+``epu_chip.lef``                   write_abstract_lef -bloat_occupied_layers
+``epu_chip.v``                     write_verilog, every instance
+``epu_chip.func.sdc``,             write_sdc after each mode's constraints,
+``epu_chip.shift.sdc``             with the clocks propagated
+``epu_chip_CORNER.spef``           extract_parasitics with the kit's OpenRCX
+                                   rules: max for slow, nom for typical, min
+                                   for fast
+``epu_chip_CORNER.lib``            write_timing_model in func mode, from the
+                                   func constraints without set_driving_cell
+=================================  =============================================
+
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. Note that
+write_timing_model leaves out the exceptions with -to (scan_out, irq and
+fault), so the model is tighter there than sign-off. The written SDC
+drops the comments, and the reasons for each exception stay in
+``constraints/``.
+
+So far the views were made only from the scratch routing of run A, by
+``make views VIEWS_DEF=...``, with the GDS copy left out. There is no
+final layout yet.
+
+Not done yet
+------------
+
+- No whole sign-off run and no ``make signoff`` to the end: the routing
+  and GDS stages are not committed yet, so the rule stops at the first
+  missing stage.
+- Timing, insertion delay, skew and TM2 spacing have no figure on a routed
+  layout with a clock tree.
+- The grid figures rest on a layout without a clock tree, so clock power
+  is low. They must be taken again from the first whole run.
