@@ -18,7 +18,7 @@ VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_INPUTS := $(VIEWS_DEF) $(FLOW_SETUP) flow/views.tcl flow/views.mk $(SDC_FUNC) $(SDC_SHIFT)
 
-.PHONY: views
+.PHONY: views clean-views
 
 views: $(VIEW_FILES)
 	@cd $(VIEWS_DIR) && ls -l $(notdir $(VIEW_FILES))
@@ -54,3 +54,8 @@ $(VIEW_MODEL_SDC): $(SDC_FUNC)
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF) $(VIEW_MODEL_SDC)
 	$(call view_step,timing,$(VIEWS_DIR)/$(TOP)_$*,$(VIEWS_WORK)/timing_$*.log,\
 	  CORNERS=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_RC_RULES=$(call rc_rules,$*))
+
+clean: clean-views
+
+clean-views:
+	rm -rf $(VIEWS_DIR)
