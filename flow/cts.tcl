@@ -10,8 +10,14 @@ set block [ord::get_db_block]
 set dbu [$block getDefUnits]
 
 read_sdc -mode func constraints/$design.func.sdc
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+
+# ESTIMATES
+# Wire capacitance is that of the kit's extraction rules on the first
+# routed layout (0.140 fF/um on signal nets, 0.112 on clock nets), where
+# the LEF's layers give 0.09 and setup came out 0.9 ns short on a 9 ns
+# path. Resistance is the LEF's, 0.515 ohm/um on Metal2 to Metal5.
+set_wire_rc -signal -resistance 5.15e-4 -capacitance 1.40e-4
+set_wire_rc -clock -resistance 5.15e-4 -capacitance 1.12e-4
 
 # PLAN
 # The trunk runs from the core_clk pad up the west channel, east along the
@@ -628,6 +634,7 @@ proc report_scenes {file} {
 }
 
 report_scenes $stage_dir/timing_tree.rpt
+report_checks -path_delay min_max -group_path_count 10 -format end >> $stage_dir/timing_tree.rpt
 
 # REPAIR
 # Setup is repaired at the slow corner and hold at the fast one, in both

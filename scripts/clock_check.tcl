@@ -17,8 +17,8 @@ read_db $database
 set block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc constraints/$design.func.sdc
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+set_wire_rc -signal -resistance 5.15e-4 -capacitance 1.40e-4
+set_wire_rc -clock -resistance 5.15e-4 -capacitance 1.12e-4
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
   read_spef $::env(SPEF)
 } else {
@@ -66,7 +66,8 @@ foreach inst [$block getInsts] {
 lappend sinks {*}$macro_pins
 
 # INSERTION AND SKEW
-# Arrivals are the late rising ones from the core_clk port, pad included.
+# Arrivals are the late rising ones from the core_clk port, so the board's
+# drive into the pad, as the SDC gives it, counts too.
 # Skew is their spread; the spread from the earliest early arrival to the
 # latest late one, derates included, is printed beside it.
 set latest {}
@@ -85,13 +86,21 @@ foreach pin $sinks {
     set latest_early $early
   }
 }
+set pad_pin {}
+foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]]] {
+  if {[get_property $pin direction] eq "input" && [string match sg13g2_IOPad* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    set pad_pin $pin
+  }
+}
+set pad_arrival [get_property $pad_pin arrival_max_rise]
 set insertion [lindex $latest 0]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set derated_spread [expr {[lindex $latest 0] - $latest_early}]
 
 puts [format "clock check %s: %d register and %d macro clock pins on core_clk" \
   $corner $register_count [llength $macro_pins]]
-puts [format "clock check %s: insertion %.3f ns at %s" $corner $insertion [lindex $latest 1]]
+puts [format "clock check %s: insertion %.3f ns at %s, %.3f ns of it up to the pad cell's input" \
+  $corner $insertion [lindex $latest 1] $pad_arrival]
 puts [format "clock check %s: earliest %.3f ns at %s" $corner [lindex $earliest 0] [lindex $earliest 1]]
 puts [format "clock check %s: skew %.3f ns, %.3f ns early to late with derates" \
   $corner $skew $derated_spread]
