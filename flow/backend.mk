@@ -1,13 +1,20 @@
-# CLOCK TREE
-# The stage times the slow and the fast corner together.
+# CLOCK TREE AND ROUTING
+# Both stages time the slow and the fast corner together. Detailed routing
+# takes more threads than the other steps.
 CTS_DIR := $(BUILD)/cts
+ROUTE_DIR := $(BUILD)/route
 CTS_DB := $(CTS_DIR)/$(TOP).odb
 CTS_DEF := $(CTS_DIR)/$(TOP).def
+ROUTE_DB := $(ROUTE_DIR)/$(TOP).odb
+ROUTE_DEF := $(ROUTE_DIR)/$(TOP).def
+ROUTE_NETLIST := $(ROUTE_DIR)/$(TOP).v
+ROUTE_THREADS ?= 8
 
 CTS_INPUTS := $(FLOW_SETUP) flow/cts.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ROUTE_INPUTS := $(FLOW_SETUP) flow/route.tcl $(SDC_FUNC) $(SDC_SHIFT)
 
-BACKEND_HOOKS := PRE_CTS_TCL POST_CTS_TCL
-BACKEND_ENV := $(FLOW_ENV) CORNERS='slow fast' \
+BACKEND_HOOKS := PRE_CTS_TCL POST_CTS_TCL PRE_ROUTE_TCL POST_ROUTE_TCL
+BACKEND_ENV := $(FLOW_ENV) CORNERS='slow fast' ROUTE_THREADS=$(ROUTE_THREADS) \
   $(foreach hook,$(BACKEND_HOOKS),$(hook)=$($(hook)))
 
 # $(call backend_stage,SCRIPT,LOG)
@@ -16,9 +23,11 @@ define backend_stage
 	$(BACKEND_ENV) $(LAYPNR) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
-.PHONY: cts clock-check clean-backend
+.PHONY: cts route clock-check clean-backend
 
 cts: $(CTS_DEF)
+
+route: $(ROUTE_DEF)
 
 $(CTS_DIR)/inputs.sha256: FORCE
 	$(call input_hash,$@,$(CTS_INPUTS))
@@ -29,6 +38,15 @@ $(CTS_DEF): $(CTS_DIR)/inputs.sha256 $(PLACE_DEF)
 	@cat $(CTS_DIR)/timing.rpt
 
 $(CTS_DB): $(CTS_DEF)
+
+$(ROUTE_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(ROUTE_INPUTS))
+
+$(ROUTE_DEF): $(ROUTE_DIR)/inputs.sha256 $(CTS_DEF)
+	$(call backend_stage,flow/route.tcl,$(ROUTE_DIR)/route.log)
+	@cat $(ROUTE_DIR)/summary.rpt
+
+$(ROUTE_DB) $(ROUTE_NETLIST): $(ROUTE_DEF)
 
 # CLOCK CHECK
 # Insertion and skew of core_clk after the tree, one session a corner.
@@ -56,4 +74,4 @@ $(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(CTS_DEF)
 clean: clean-backend
 
 clean-backend:
-	rm -rf $(CTS_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR)
