@@ -577,6 +577,22 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
   estimate_parasitics -placement
 }
 
+# The divider is itself a register on the path from rst_n in shift mode,
+# where sign-off holds such registers within 2% of the 50 ns period of the
+# mean clock arrival. It is kept within divider_window of the taps, and
+# its echo_div registers then come that much later than the taps.
+set divider_window 0.8
+set divider_pin [get_pins [[$divider_clock getInst] getName]/[[$divider_clock getMTerm] getName]]
+for {set round 0} {$round < $balance_rounds} {incr round} {
+  set lead [expr {$target - [get_property $divider_pin arrival_max_rise]}]
+  puts [format "clock balance: echo divider %.3f ns ahead of the taps" $lead]
+  if {$lead < $divider_window} {
+    break
+  }
+  add_delay [input_of $divider_buffer]
+  estimate_parasitics -placement
+}
+
 for {set round 0} {$round < $balance_rounds} {incr round} {
   set lead [expr {[get_property $echo_clock_pin arrival_max_rise] - $half_period - [mean_arrival $echo_data_pins]}]
   puts [format "clock balance: echo_clk register %.3f ns against echo_data" $lead]
