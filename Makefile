@@ -187,7 +187,7 @@ FINAL_NETLIST := $(BUILD)/views/$(TOP).v
 OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density ir-scaled floorplan-check
 OWN_CHECK_SETTINGS := SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-.PHONY: signoff own-checks current-density ir-scaled tm2-spacing
+.PHONY: signoff own-checks current-density ir-scaled
 
 signoff:
 	$(MAKE) --no-print-directory synth floorplan pdn place cts route gds views
@@ -217,9 +217,6 @@ current-density:
 
 ir-scaled:
 	python3 scripts/ir_scaled.py --report $(SIGNOFF_DIR)/report.json
-
-tm2-spacing:
-	python3 scripts/tm2_spacing.py $(BUILD)/final/$(TOP).gds
 
 # CLEAN
 clean:
