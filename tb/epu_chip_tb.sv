@@ -67,6 +67,7 @@ module epu_chip_tb;
 
   localparam int FROM_MODEL = 0;
   localparam int PREDICT = 1;
+  localparam int WITHOUT_ECHO = 2;  // the model's spectrum under a threshold above every bin
 
   // CLOCKS AND PINS
   realtime core_period = 10.0;
@@ -718,6 +719,7 @@ module epu_chip_tb;
     logic [31:0] want_phase;
     logic [31:0] model_info;
     logic [31:0] model_peak;
+    logic [31:0] model_level;
     logic [31:0] model_phase;
     bit seeded;
     bit held;
@@ -727,7 +729,14 @@ module epu_chip_tb;
     base = scene_record_base[scene] + 6 * measurement;
     model_info = records[base];
     model_peak = records[base + 3];
+    model_level = records[base + 4];
     model_phase = records[base + 5];
+    if (mode == WITHOUT_ECHO) begin
+      model_info[17:16] = 2'b00;
+      model_peak = '0;
+      model_level = '0;
+      model_phase = '0;
+    end
 
     if (last_ordinal >= 0) begin
       wait_chirps_finished(last_ordinal + 1);
@@ -746,7 +755,7 @@ module epu_chip_tb;
     want_distance = records[base + 1];
     want_rate = records[base + 2];
     want_phase = model_phase;
-    if (mode == PREDICT) begin
+    if (mode != FROM_MODEL) begin
       predict(scene, model_info, model_peak, model_phase, seeded, want_distance, want_rate,
               step);
       want_info[17] = seeded;
@@ -783,7 +792,7 @@ module epu_chip_tb;
     ring_read(ADDR_RES_PEAK, value);
     compare({what, " RES_PEAK"}, value, model_peak);
     ring_read(ADDR_RES_LEVEL, value);
-    compare({what, " RES_LEVEL"}, value, records[base + 4]);
+    compare({what, " RES_LEVEL"}, value, model_level);
     ring_read(ADDR_RES_PHASE, value);
     compare({what, " RES_PHASE"}, value, want_phase);
     ring_read(ADDR_RES_CYCLES, value);
@@ -1168,12 +1177,17 @@ module epu_chip_tb;
     first_word = next_random() % TABLE_WORDS;
     check_table_words(TABLE_TWID, first_word, 24);
 
-    // avg1 back to back, with table accesses during the first pass
+    // avg1 back to back. A threshold above every bin, written during the
+    // first chirp, is taken by the second measurement and must not reach the
+    // first pass, which runs under it.
     load_scene("avg1", scene);
     configure(scene);
     use_samples(scene);
     u_adc.feed(0, 2, ordinal);
     expect_curve(scene, 0);
+    wait_chirps_started(ordinal + 1);
+    #(20000.0);
+    ring_write(ADDR_THRESHOLD, 32'hFFFF);
     wait_chirps_finished(ordinal + 1);
     #(3000.0);
     expect_status(PASS_BUSY, PASS_BUSY, "pass before the table accesses");
@@ -1205,7 +1219,7 @@ module epu_chip_tb;
     record_time = irq_taken < irq_count ? irq_time[irq_taken % 256] : 1.0e12;
     check_curve_read(scene_slot[scene], scene_slot[scene] + 1, u_adc.end_time[ordinal + 1],
                      record_time, "CURVE across the stream and its rewrite");
-    take_record(scene, 1, FROM_MODEL, ordinal + 1, 1'b1);
+    take_record(scene, 1, WITHOUT_ECHO, ordinal + 1, 1'b1);
     write_setup(scene);
     set_ctrl(scene_ctrl(scene));
     set_table_addr(TABLE_CURVE, 1000);
