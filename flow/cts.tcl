@@ -653,22 +653,38 @@ report_scenes $stage_dir/timing_tree.rpt
 report_checks -path_delay min_max -group_path_count 10 -format end >> $stage_dir/timing_tree.rpt
 
 # REPAIR
+# Slew and load come first, with ports under case analysis buffered too
+# (test_mode) and a margin for routed wires; a memory's read data pin
+# drove 68 fF of routed wire against a limit of 64.
+repair_design -case_ports -slew_margin 20 -cap_margin 20
+
 # Setup is repaired at the slow corner and hold at the fast one, in both
-# modes. Hold into the memories keeps hold_extra more in hand, given for
-# the repair alone as hold uncertainty at their clock pins (the SDC's
-# 0.05 ns plus hold_extra).
+# modes. Two groups of ends keep more hold in hand, given for the repair
+# alone as hold uncertainty at their clock pins (the SDC's 0.05 ns plus
+# the extra). On the first routed layout sign-off found hold into the
+# memories 0.1 to 0.15 ns tighter than this session, and hold from
+# core_clk into the echo_div registers 0.2 ns tighter: a session with two
+# corners times the divided clock otherwise than one corner at a time.
 set setup_margin 0.1
 set hold_margin 0.05
-set hold_extra 0.05
+set macro_hold_extra 0.2
+set echo_hold_extra 0.3
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_clock_pins {*}[get_pins -filter "is_clock" [$inst getName]/*]
   }
 }
+set echo_clock_pins {}
+foreach pin [all_registers -clock_pins] {
+  if {"echo_div" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
+    lappend echo_clock_pins $pin
+  }
+}
 foreach mode {func shift} {
   set_mode $mode
-  set_clock_uncertainty -hold [expr {0.05 + $hold_extra}] $macro_clock_pins
+  set_clock_uncertainty -hold [expr {0.05 + $macro_hold_extra}] $macro_clock_pins
+  set_clock_uncertainty -hold [expr {0.05 + $echo_hold_extra}] $echo_clock_pins
 }
 
 set buffers_before [dict create]
@@ -680,7 +696,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 foreach mode {func shift} {
   set_mode $mode
-  unset_clock_uncertainty -hold $macro_clock_pins
+  unset_clock_uncertainty -hold [concat $macro_clock_pins $echo_clock_pins]
 }
 set_mode func
 
