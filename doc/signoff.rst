@@ -34,9 +34,10 @@ one made with ``--only power,ir``.
 Targets
 -------
 
-Every figure below is at the slow corner unless the row says otherwise. A
-check that cannot run fails, so "not run yet" means that no layout has
-reached that check.
+Setup is timed at the slow corner and hold at the slow and fast corners.
+Power, drop and current density are taken at the typical corner, where
+the command computes the workload's power. A check that cannot run fails,
+so "not run yet" means that no layout has reached that check.
 
 ======================  ==================  ======================  ==============================  ====
 Target                  Limit               Check                   Last figure                     Run
@@ -45,24 +46,24 @@ Setup, func mode        WNS >= 0 at 10 ns   ``slack``               not run yet
 Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               not run yet
 Hold, both modes        >= 0, slow and      ``slack``               not run yet
                         fast corners
-Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 5.26 mV, VSS 4.88 mV        A
-                        1.25 x the load     and ``ir_scaled.py``    (0.44%, 0.41%) at 1.25 x
-Current density         70% of the DC       ``current_density.py``  40.7% of DC (VDD Metal1 rail)   A
+Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 5.07 mV, VSS 5.39 mV        B
+                        1.25 x the load     and ``ir_scaled.py``    (0.42%, 0.45%) at 1.25 x
+Current density         70% of the DC       ``current_density.py``  31.8% of DC (VSS Metal1 rail)   B
                         limit at 1.25 x
 core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     not run yet
                         the pad
 core_clk skew           <= 0.6 ns           ``clock_check.tcl``     not run yet
                                             and ``clocks``
-Utilization             53% +- 3            ``check_floorplan.py``  53.5%, PASS                     C
+Utilization             53% +- 3            ``check_floorplan.py``  53.5%, PASS                     D
                                             (``placement`` gives
                                             utilisation_pct)
-Signal layers           Metal1 to Metal5    ``routing`` and         Metal2 to Metal5, PASS          C
+Signal layers           Metal1 to Metal5    ``routing`` and         Metal2 to Metal5, PASS          D
                                             ``check_floorplan.py``
 TM2 spacing             5 um beside lines   ``tm2_spacing.py``      not run yet
                         over 5 um wide for
                         over 50 um
-Scan chains             every chain shifts  ``scan_shift_sim.py``   4 chains, 0 mismatches          B, C
-Four-state reset        no control output   ``reset_xcheck.py``     9 outputs known from 200 ns     B, C
+Scan chains             every chain shifts  ``scan_shift_sim.py``   4 chains, 0 mismatches          C, D
+Four-state reset        no control output   ``reset_xcheck.py``     9 outputs known from 200 ns     C, D
                         is X after reset                            to 5,200 ns, PASS
 ======================  ==================  ======================  ==============================  ====
 
@@ -77,15 +78,24 @@ A
   commit a2e9199, whose ``def`` named a scratch routing of the placed
   database that ``make place`` had built before commit 64719e9. That
   routing has no clock tree and stopped after three rounds of detailed
-  routing with 320 router markers, so its power and drop are estimates:
-  the workload gave 55.5 mW over the pass window, 42.6 mW of it in cells
-  and macros. The command itself cannot run power or ir on a placed DEF,
-  since it extracts parasitics first ("extraction found no routed net").
+  routing with 320 router markers. The workload gave 55.5 mW over the pass
+  window. The command cannot run power or ir on a placed DEF, since it
+  extracts parasitics first ("extraction found no routed net").
 B
-  The hand-off netlist written by ``make views`` from the same scratch
-  routing, with the chains file then in ``build/place``. The reset check
-  also passed on the RTL.
+  The same on a routed layout with its clock tree, from a trial of the
+  clock tree and routing stages in a clean clone ahead of their commit.
+  Its flow reports a setup WNS of 0.000 ns in func mode and -6.7 ns in
+  shift mode at the slow corner, with 320 router markers. The workload
+  gave 71.7 mW over the pass window (59.2 mW in cells and macros, 8.5 mW
+  of it in the clock). In a scratch copy of the DEF, 157 instances were
+  renamed, because their names are also net names and the command's
+  netlist reader refused the layout ("Cannot add cell
+  \clk_branch_acc because a signal with the same name was already
+  created").
 C
+  The hand-off netlist that ``make views`` wrote from layout B, with the
+  chains file of that trial. The reset check also passed on the RTL.
+D
   ``make own-checks`` in a clean clone of commit eb94bed with a build
   folder of its own, on that clone's placement and on a netlist that
   ``make views`` wrote from it. The grid checks read run A there, and
@@ -167,28 +177,29 @@ Any row that falls on none of these, a layer without a single-valued
 DCCURRENTDENSITY, an unread DEF construct (polygon, via pattern) or a
 wrong header fails the check. We saw it fail on these inputs:
 
-- ``--share 0.3`` on run A: 13 elements over, the Metal1 rails first.
-- A copy of run A's VSS file with a letter in a current: "cannot read ...
+- ``--share 0.3`` on run B: 4 segments of a VSS Metal1 rail over.
+- A copy of run B's VSS file with a letter in a current: "cannot read ...
   not a number".
 - A copy with one Metal1 row moved to y = 1.5 um: "lies on no supply metal
   of VSS".
+- A copy with the last column renamed: "the header is not ...".
 - A technology LEF without the Metal2 to Metal5 limits: "no DCCURRENTDENSITY
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-Worst element of each layer in run A, as a share of the DC limit at 1.25
+Worst element of each layer in run B, as a share of the DC limit at 1.25
 times the load:
 
 ==========  ==========  =====================================================
 Layer       Worst       Where
 ==========  ==========  =====================================================
-Metal1      40.7%       VDD rail at (2082, 1198), 0.44 um wide
-Via1-Via4   6.4%        VDD stack at (2091, 1198), 5 cuts each
-Metal5      5.7%        VDD strap over a macro at (1873, 2693), 2 um
-TopVia1     9.6%        VSS at (565, 1742), 2 cuts
-TopMetal1   9.9%        VDD west ring beside its feed point, 4.1 um strip
-TopVia2     1.2%        VSS TopMetal1 strap onto a TopMetal2 strap, 5 cuts
-TopMetal2   10.6%       VSS east pad link beside its feed point, 4.5 um strip
+Metal1      31.8%       VSS rail at (1365, 1633), 0.44 um wide
+Via1-Via4   7.0%        VSS stack at (1353, 1633), 5 cuts each
+Metal5      11.2%       VDD strap over a macro at (1873, 2693), 2 um
+TopVia1     18.6%       VSS at (565, 1742), 2 cuts
+TopMetal1   13.6%       VDD west ring beside its feed point, 4.1 um strip
+TopVia2     1.7%        VSS TopMetal1 strap onto a TopMetal2 strap, 5 cuts
+TopMetal2   13.1%       VSS east pad link beside its feed point, 4.5 um strip
 Pad metal   under 0.1%  bond pads and pad-ring pins
 ==========  ==========  =====================================================
 
@@ -199,12 +210,13 @@ Scaled static drop
 ~~~~~~~~~~~~~~~~~~
 
 ``ir_scaled.py`` reads each rail's drop from the ir check's items in
-``report.json`` (such as "0.35 % (at most 1.6), 4.21 mV at ..."), scales it
+``report.json`` (such as "0.33825 % (at most 1.6), 4.06 mV at ..."), scales it
 by 1.25 and holds it to 24 mV. It fails when the ir check or the figures
 ir_drop_pct and ir_drop_mv are missing, when a rail (VDD, VSS) has no
 drop, or when the worst rail differs from ir_drop_mv. We saw it fail on
-copies of run A's report without ir_drop_mv, without the ir check, with
-one rail's item unread, and with VDD raised to 21 mV (26.25 mV scaled).
+copies of run B's report without ir_drop_mv, without the ir check, without
+the VSS item, with the VSS item unread, and with VDD raised to 21 mV
+(26.25 mV scaled).
 
 Hand-off views
 --------------
@@ -235,9 +247,11 @@ fault), so the model is tighter there than sign-off. The written SDC
 drops the comments, and the reasons for each exception stay in
 ``constraints/``.
 
-So far the views were made only from the scratch routing of run A, by
-``make views VIEWS_DEF=...``, with the GDS copy left out. There is no
-final layout yet.
+So far the views were made from layouts A and B, by ``make views
+VIEWS_DEF=...`` without the GDS copy, since there is no final layout yet.
+Note that the netlist of layout B has the 157 names of run B as both an
+instance and a net, which Verilog does not allow. The clock tree stage
+must give its buffers names of their own before the views are handed off.
 
 Not done yet
 ------------
@@ -247,5 +261,5 @@ Not done yet
   missing stage.
 - Timing, insertion delay, skew and TM2 spacing have no figure on a routed
   layout with a clock tree.
-- The grid figures rest on a layout without a clock tree, so clock power
-  is low. They must be taken again from the first whole run.
+- The grid figures rest on trial layouts, B with renamed instances. They
+  must be taken again from the first whole run.
