@@ -456,16 +456,19 @@ The budget is derived from the peak workload's power of about 120 mW
 Current density at 1.25 times the load must stay under 70% of the
 technology LEF's DC limits.
 
-=============  ==============  ===============
-Layer or via   DC limit        70% at 1.25 x
-=============  ==============  ===============
-Metal1         1 mA/um         0.56 mA/um at 1 x
+The table gives each limit and the current it allows at the workload's own
+load (70% of the limit, divided by 1.25).
+
+=============  ==============  ======================
+Layer or via   DC limit        Allowed at 1 x load
+=============  ==============  ======================
+Metal1         1 mA/um         0.56 mA/um
 Metal2-Metal5  2 mA/um         1.12 mA/um
 Via1-Via4      0.4 mA a cut    0.22 mA a cut
 TopVia1        1.4 mA a cut    0.78 mA a cut
 TopMetal1      15 mA/um        8.4 mA/um
 TopMetal2      16 mA/um        8.96 mA/um
-=============  ==============  ===============
+=============  ==============  ======================
 
 Wide TopMetal2 lines (over 5 um) keep 5 um apart wherever they run side by
 side for over 50 um (the kit's TM2.bR), rings and straps included.
