@@ -579,7 +579,7 @@ module epu_chip_tb;
     return longint'($signed(value));
   endfunction
 
-  // Tracker update of the specification, from the record's own peak and phase.
+  // Tracker update from the record's own peak and phase
   task automatic predict(input int scene, input logic [31:0] info, input logic [31:0] peak,
                          input logic [31:0] phase, output bit seeded,
                          output logic [31:0] distance, output logic [31:0] rate,
@@ -1326,7 +1326,7 @@ module epu_chip_tb;
     take_record(repeat_scene, 0, PREDICT, last_ordinal, (ctrl_shadow & STREAM_EN) != 0);
   endtask
 
-  // A record of the chirp before a reset point may or may not come.
+  // A record that may or may not come, taken if its irq rose before limit
   task automatic take_optional(input int last_ordinal, input realtime limit);
     if (irq_taken < irq_count && irq_time[irq_taken % 256] < limit) begin
       take_repeat(last_ordinal);
