@@ -900,8 +900,9 @@ module epu_chip_tb;
   // TESTS
   // One chirp beyond the scene keeps every pass of it under the next chirp.
   // That chirp is chirp 0 again, so its record is the model's first with the
-  // tracker carried on. The power window runs from the first pass to the
-  // record of the last pass that had a chirp under it.
+  // tracker carried on. The power window is the last pass that has a chirp
+  // under it, from its last accumulated sample to its record, so the power is
+  // the pass's own and not an average over the gaps between passes.
   task automatic test_workload();
     int scene;
     int measurements;
@@ -925,7 +926,7 @@ module epu_chip_tb;
     take_record(scene, 0, PREDICT, ordinal + measurements, 1'b1);
     wait_stream_done();
     check_quiet("workload done");
-    $display("FIGURE power_from_ns %0d", int'(u_adc.end_time[ordinal]));
+    $display("FIGURE power_from_ns %0d", int'(u_adc.end_time[ordinal + measurements - 1]));
     $display("FIGURE power_to_ns %0d", int'(window_end));
   endtask
 
