@@ -1,7 +1,7 @@
 TOP := epu_chip
 BUILD := build
 THREADS ?= 4
-MUTANTS ?= 0
+MUTANTS ?= 1
 
 SHELL := /bin/bash
 .DELETE_ON_ERROR:
@@ -139,8 +139,8 @@ endef
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary counts
 # them. The mutants, with MUTANTS=1, run only on a bench that passes.
-CI_STEPS := check-files bench $(if $(filter 1,$(MUTANTS)),mutants) place flow-checks \
-  eqcheck-place early $(if $(wildcard scripts/check_floorplan.*),floorplan-check)
+CI_STEPS := check-files model bench $(if $(filter 1,$(MUTANTS)),mutants) place flow-checks \
+  eqcheck-place early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -161,7 +161,10 @@ ci-bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench
 
 ci-mutants:
-	signoff run $(SIGNOFF_CONFIG) --only mutants
+	signoff run $(SIGNOFF_CONFIG) --only mutants,coverage -j $(THREADS)
+
+ci-model:
+	python3 model/test_model.py
 
 ci-place: place
 
