@@ -8,6 +8,8 @@ SHELL := /bin/bash
 .SUFFIXES:
 
 # KIT VIEWS
+PDK_ROOT ?= /opt/pdk
+export PDK_ROOT
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
   RM_IHPSG13_1P_1024x32_c2_bm_bist
