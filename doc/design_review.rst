@@ -27,10 +27,10 @@ Findings of the first review
      - serious
      - The accumulator takes no word of the new chirp until Load's first read
        has issued.
-     - Runs ``avg1`` and ``avg64`` (back-to-back chirps at N = 1 and 64) with
-       the ACC wrapper's assertion that ports A and B never address one word
-       in one cycle.
-     - open
+     - Runs ``tables`` (avg1 back to back) and ``avg64`` (64 chirps, then
+       one more under the pass), with the ACC wrapper's assertion that ports
+       A and B never address one word in one cycle.
+     - passes on the RTL
    * - R2
      - A target at 700.5 bins: the chosen bin alternates and the phase step
        jumps by about pi, read as a quarter-wavelength move.
@@ -38,16 +38,16 @@ Findings of the first review
      - Phase referred to the window centre (plus pi k 4095/4096); distance
        seeded with no phase step after reset, an echo-less measurement or a
        jump of more than one bin.
-     - Runs ``halfbin`` and ``sweep`` against the reference model.
-     - open
+     - Run ``tracker`` (halfbin, sweep, dropout) against the reference model.
+     - passes on the RTL
    * - R3
      - The curve was the log of the sum, so a map recorded at N = 1 failed at
        N = 16 (every echo 24 dB higher).
      - serious
      - The log step subtracts round(512 log2 N).
-     - Run ``scale``: one scene at N = 1, 16 and 5, each against the model and
-       against each other within the log step's rounding.
-     - open
+     - Run ``counts``: one scene at N = 1, 16 and 5, each against the model
+       and the three curves within 8 units of each other.
+     - passes on the RTL
    * - R4
      - A soft reset of one domain alone left the Gray pointers of the sample
        FIFO inconsistent, so every later chirp was misframed.
@@ -55,9 +55,10 @@ Findings of the first review
      - Either soft reset clears both FIFO halves through a synchroniser; the
        core takes no word until both are released; a start-of-chirp bit in
        every word reloads the sample counter; overflow raises fault.
-     - Run ``resets``: each soft reset alone in mid-chirp and across the cycles
-       of a FIFO transfer, then a chirp checked against the model.
-     - open
+     - Runs ``soft_resets`` and ``sweeps``: each soft reset alone under a
+       chirp and a pass, at six points around a chirp start, then a chirp
+       checked against the model.
+     - passes on the RTL
    * - R5
      - A processing reset made the core see the last ring word again on
        release and execute it twice.
@@ -65,9 +66,10 @@ Findings of the first review
      - The core half of the ring handshake is reset by rst_n only; a transfer
        that reaches logic held in reset completes without effect and sets
        RESET_DROP.
-     - Run ``resets``: PROC_RST in each core cycle of a ring word, then a
-       read-back showing no repeated write.
-     - open
+     - Runs ``resets`` and ``sweeps``: rst_n at 32 points across a ring word,
+       soft resets across ten steps of the ring clock, each followed by an
+       access that must execute once.
+     - passes on the RTL
    * - R6
      - An asynchronous chirp_trig moved sample 0 by one cycle against the ramp,
        so averaged chirps cancelled at long range.
@@ -75,9 +77,9 @@ Findings of the first review
      - chirp_trig is synchronous on adc_clk with the ADC data's budget; a
        trigger in the cycle of the last sample chains the next chirp; an
        earlier trigger is dropped and raises fault.
-     - Run ``trigger``: back-to-back triggers, a trigger one cycle early and
-       a trigger during capture.
-     - open
+     - Run ``trig``: back-to-back triggers, a trigger during capture, one
+       held two cycles and one a cycle early.
+     - passes on the RTL
    * - R7
      - Metal5 straps cannot feed the Metal1 rails, since both run east-west.
      - serious
@@ -115,8 +117,8 @@ Findings of the first review
        echo's flank into a quarter-bin error.
      - minor
      - Select on the mapped curve, interpolate on the unmapped one.
-     - Run ``flank``.
-     - open
+     - Run ``modes`` (flank scene).
+     - passes on the RTL
    * - R12
      - SRAM figures were low (DIN and BM hold about 1.05 ns, MEN and WEN
        setup 0.3 to 1.0 ns, accumulator access up to 7.7 ns).
@@ -145,17 +147,18 @@ Cases of the second review
      - serious
      - The offset is zero unless L[k] is at least both neighbours and above
        one of them, and zero at bins 0 and 2047.
-     - Run ``flank``; the selection unit's test of exactly this case.
-     - open
+     - Run ``modes`` (flank scene); the selection unit's test of exactly this
+       case.
+     - passes on the RTL
    * - S2
      - A capture reset during averaging left part of a chirp in the sum, and
        the result was reported as valid.
      - serious
      - A capture reset aborts the measurement being accumulated; the next
        start-of-chirp word starts a new one that writes.
-     - Run ``resets``: CAP_RST in mid-chirp at N = 4, then a measurement
-       checked against the model.
-     - open
+     - Run ``soft_resets``: CAP_RST in a measurement of five chirps, after
+       which the next measurement starts anew and matches the model.
+     - passes on the RTL
    * - S3
      - Power averaged over the whole workload run understates the pass's
        power, so the grid would pass without its margin.
@@ -171,20 +174,21 @@ Cases of the second review
      - serious
      - The setup is latched at each measurement's first sample and a second
        copy is handed to the pass when the measurement completes.
-     - Run ``scale``: a SETUP write during the pass.
-     - open
+     - Runs ``counts`` (SETUP written under the pass) and ``tables`` (every
+       setup register written during the first chirp).
+     - passes on the RTL
    * - S5
      - A record read over the ring could mix two measurements.
      - serious
      - Reading RES_INFO copies the record into a read buffer that serves the
        other words; the record carries a measurement number.
-     - Run ``ring``: a new record arriving between two words of a read-out.
-     - open
+     - Runs ``tracker`` and ``tables``: a read-out spanning the next record.
+     - passes on the RTL
    * - S6
      - An asynchronous reset during a pass could disturb a stored table word.
      - serious
      - Soft resets are synchronous clears, so tables survive them; rst_n
        invalidates the tables and the host reloads them.
-     - Run ``resets``: a soft reset mid-pass followed by a measurement with
-       no table reload.
-     - open
+     - Run ``soft_resets``: PROC_RST under a pass, then a measurement with no
+       table reload that matches the model.
+     - passes on the RTL
