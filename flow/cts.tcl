@@ -84,8 +84,10 @@ proc place_cell {master name x y} {
   return $inst
 }
 
+# A net never takes the name of an instance: a SPEF reader that meets both
+# under one name leaves the net without parasitics.
 proc new_net {name} {
-  set net [odb::dbNet_create $::block $name]
+  set net [odb::dbNet_create $::block [regsub {^clk_} $name clknet_]]
   $net setSigType CLOCK
   lappend ::structure_nets $net
   return $net
@@ -267,7 +269,7 @@ foreach iterm [[$divider_output getNet] getITerms] {
   }
 }
 lassign [[$divider_clock getInst] getLocation] x y
-set data_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] echo_div_data]
+set data_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_1] echo_div_fanout]
 $data_buffer setLocation $x $y
 $data_buffer setPlacementStatus PLACED
 [input_of $data_buffer] connect [$divider_output getNet]
@@ -614,6 +616,13 @@ set fixed_nets [lmap net $structure_nets {
   $net getName
 }]
 set_dont_touch [get_nets $fixed_nets]
+
+# The trunk, branch, spine and memory nets route at twice the width and
+# spacing, for less resistance and coupling on their long runs.
+create_ndr -name clock_structure -width *2 -spacing *2
+foreach name $fixed_nets {
+  assign_ndr -ndr clock_structure -net $name
+}
 set_dont_touch [get_cells [lmap inst $structure_cells {
   if {[string match clk_tap_* [$inst getName]]} continue
   $inst getName
@@ -653,22 +662,33 @@ report_scenes $stage_dir/timing_tree.rpt
 report_checks -path_delay min_max -group_path_count 10 -format end >> $stage_dir/timing_tree.rpt
 
 # REPAIR
-# Slew and load come first, with ports under case analysis buffered too
-# (test_mode) and a margin for routed wires; a memory's read data pin
-# drove 68 fF of routed wire against a limit of 64.
-repair_design -case_ports -slew_margin 20 -cap_margin 20
+# Slew and load come first, with a margin for routed wires: a memory's
+# read data pin drove 68 fF of routed wire against a limit of 64. test_mode
+# is held by case analysis in both modes, so the timer gives its 4 mm net
+# no slew, which sign-off judges all the same; the case is lifted for the
+# repair, and the constraints are read again after it.
+foreach mode {func shift} {
+  set_mode $mode
+  unset_case_analysis [get_ports test_mode]
+}
+estimate_parasitics -placement
+repair_design -slew_margin 20 -cap_margin 20
+foreach mode {func shift} {
+  read_sdc -mode $mode constraints/$design.$mode.sdc
+}
+estimate_parasitics -placement
 
 # Setup is repaired at the slow corner and hold at the fast one, in both
 # modes. Two groups of ends keep more hold in hand, given for the repair
 # alone as hold uncertainty at their clock pins (the SDC's 0.05 ns plus
-# the extra). On the first routed layout sign-off found hold into the
-# memories 0.1 to 0.15 ns tighter than this session, and hold from
-# core_clk into the echo_div registers 0.2 ns tighter: a session with two
-# corners times the divided clock otherwise than one corner at a time.
+# the extra): the memories' inputs, whose hold sign-off reads 0.05 ns
+# tighter than this session, and the echo_div registers, since a session
+# with two corners times a divided clock otherwise than one corner at a
+# time.
 set setup_margin 0.1
 set hold_margin 0.05
-set macro_hold_extra 0.2
-set echo_hold_extra 0.3
+set macro_hold_extra 0.05
+set echo_hold_extra 0.05
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
