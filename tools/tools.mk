@@ -57,6 +57,10 @@ POST_FLOORPLAN_TCL ?=
 POST_PDN_TCL ?=
 PRE_PLACE_TCL ?=
 POST_PLACE_TCL ?=
+PRE_CTS_TCL ?= tools/noise_cures_off.tcl
+POST_CTS_TCL ?=
+PRE_ROUTE_TCL ?= tools/noise_cures_off.tcl
+POST_ROUTE_TCL ?=
 
 # LAYOUT CHECKS
 # The placed design is checked once with each mode's constraints.
