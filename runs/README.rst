@@ -10,9 +10,9 @@ Run                        Stage reached       WNS (ns)   TNS (ns)   Hold     Ov
 synth W=24                 synthesis           -1.86      -260.0     n/a      n/a       n/a    38,768 cells                fft_width.rst
 synth W=20                 synthesis           -2.06      -294.3     n/a      n/a       n/a    35,608 cells                fft_width.rst
 route, LEF wire values     detailed route      -0.032     -0.054     +0.072   0         320    3,288,094 um2 (54%)         cts_route_first.rst
-route, sign-off hold       detailed route      0.000      0.000      -0.157   0         320    3,288,787 um2 (54%)         cts_route_first.rst
-cts W=20                   clock tree          0.000      0.000      +0.072   n/a       n/a    3,293,969 um2 (54%)         cts_route_first.rst
-route W=20                 detailed route      0.000      0.000      +0.047   0         320    3,294,007 um2 (54%)         cts_route_first.rst
+route, nets unannotated    detailed route      0.000      0.000      -0.157   0         320    3,288,787 um2 (54%)         cts_route_first.rst
+cts W=20                   clock tree          0.000      0.000      +0.077   n/a       n/a    3,287,655 um2 (54%)         cts_route_first.rst
+route W=20                 detailed route      0.000      0.000      +0.048   0         320    3,287,698 um2 (54%)         cts_route_first.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -20,5 +20,5 @@ From the clock tree on, hold is the worst of both modes at the fast
 corner, and the DRC column counts the router's violations, all of them on
 the power grid's pad link vias. A zero WNS there is a lockup latch that
 borrows time; the echo_clk output misses in shift mode in every such run.
-The row with sign-off hold gives sign-off's figure, the others the flow's
-own extraction.
+The hold of the unannotated run and of the last route is sign-off's, the
+others the flow's own.
