@@ -25,6 +25,7 @@ module adc_source (
   int extra_ordinal;      // chirp that gets an extra trigger, -1 for none
   int extra_sample;       // sample cycle of that extra trigger
   int break_ordinal;      // chirp after which the next one waits gap_cycles
+  bit stray_trigger;      // one trigger cycle at the next drive, with no chirp after it
 
   // CHIRP LOG, by ordinal
   realtime start_time [0:MAX_ORDINALS-1];  // edge that takes sample 0, known once it is driven
@@ -50,6 +51,7 @@ module adc_source (
     extra_ordinal = -1;
     extra_sample = 0;
     break_ordinal = -1;
+    stray_trigger = 1'b0;
     chirps_started = 0;
     chirps_finished = 0;
     errors = 0;
@@ -145,6 +147,10 @@ module adc_source (
     end
     if (position >= 0 && ordinal == extra_ordinal && position == extra_sample) begin
       chirp_trig = 1'b1;
+    end
+    if (stray_trigger) begin
+      chirp_trig = 1'b1;
+      stray_trigger = 1'b0;
     end
 
     if (position >= 0) begin

@@ -16,7 +16,7 @@ module echo_monitor (
 
   // EXPECTED CURVES, one slot of 1,024 CURVE words per measurement
   logic [31:0] curves [0:SLOTS*CURVE_WORDS-1];
-  int next_slot;          // curve of the next stream, -1 when none may start
+  int next_slot;          // curve of the next stream, -1 when none may start, -2 unchecked
   bit cut_allowed;        // a reset may end the running stream early
   bit checking;
 
@@ -81,7 +81,7 @@ module echo_monitor (
         if (count == 0) begin
           slot = next_slot;
           streams_started++;
-          if (slot < 0) begin
+          if (slot == -1) begin
             fail("echo stream started with none expected");
           end
         end

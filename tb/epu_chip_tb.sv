@@ -876,6 +876,24 @@ module epu_chip_tb;
     wait_stream_done();
   endtask
 
+  // A record read without the model, to compare two measurements
+  task automatic read_result(input int last_ordinal, output logic [31:0] result [0:5]);
+    realtime moment;
+    bit found;
+
+    wait_chirps_finished(last_ordinal + 1);
+    wait_irq($realtime + 60000 * core_period, moment, found);
+    if (!found) begin
+      fail("no result record");
+      return;
+    end
+    for (int i = 0; i < 6; i++) begin
+      ring_read(ADDR_RES_INFO + 7'(i), result[i]);
+    end
+    record_count++;
+    streams_seen++;
+  endtask
+
   task automatic check_quiet(input string what);
     #(2000.0);
     if (irq_taken != irq_count) begin
@@ -984,6 +1002,46 @@ module epu_chip_tb;
     end
   endtask
 
+  // The first chirp of a measurement writes its sums, so a chirp measured
+  // after five must give the same curve as one measured after one. The
+  // table window has w[0] = 0, which hides sample 0, so WIN word 0 is set
+  // to full scale first.
+  task automatic compare_first_chirp(input int scene);
+    int ordinal;
+    int differ;
+    logic [31:0] after_five [0:5];
+    logic [31:0] after_one [0:5];
+
+    set_ctrl(ctrl_shadow & ~ENABLE);
+    tables[0] = '1;
+    set_table_addr(TABLE_WIN, 0);
+    ring_write(ADDR_TABLE_DATA, tables[0]);
+    configure(scene);
+    use_samples(scene);
+    u_echo.next_slot = -2;
+    u_adc.feed(0, 2, ordinal);
+    read_result(ordinal, after_five);
+    keep_stream(0);
+    read_result(ordinal + 1, after_one);
+    keep_stream(1);
+
+    compare("RES_INFO echo and exponent after five chirps", after_five[0] & 32'hFFFD_0000,
+            after_one[0] & 32'hFFFD_0000);
+    for (int i = 3; i < 5; i++) begin
+      compare($sformatf("record word %0d after five chirps", i), after_five[i], after_one[i]);
+    end
+    compare("RES_PHASE after five chirps", after_five[5] & 32'hFFFF, after_one[5] & 32'hFFFF);
+    differ = 0;
+    for (int i = 0; i < BINS; i++) begin
+      if (stream_copy[i] !== stream_copy[BINS + i]) begin
+        differ++;
+      end
+    end
+    if (differ != 0) begin
+      fail($sformatf("%0d curve bins after five chirps differ from those after one", differ));
+    end
+  endtask
+
   task automatic test_counts();
     int one;
     int sixteen;
@@ -1036,6 +1094,7 @@ module epu_chip_tb;
     u_adc.feed(0, 5, first_five);
     take_record(five, 0, PREDICT, first_five + 4, 1'b1);
     wait_stream_done();
+    compare_first_chirp(one);
     check_quiet("counts done");
   endtask
 
@@ -1540,6 +1599,36 @@ module epu_chip_tb;
     expect_reg(ADDR_THRESHOLD, '1, '0, "THRESHOLD after rst_n");
   endtask
 
+  // rst_n released just after an adc_clk edge, with chirp_trig high at the
+  // next edge and again at the third. The capture is in reset at the first
+  // two edges, so only the third trigger starts a chirp, which a trigger at
+  // its sample 200 proves. ENABLE is clear after rst_n, so the chirp is
+  // discarded.
+  task automatic release_on_trigger();
+    int ordinal;
+
+    assert_reset();
+    #(200.0);
+    @(posedge adc_clk);
+    u_adc.stray_trigger = 1'b1;
+    #(10.0);
+    release_reset();
+    @(posedge adc_clk);
+    #(10.0);
+    u_adc.feed(0, 1, ordinal);
+    u_adc.extra_ordinal = ordinal;
+    u_adc.extra_sample = 200;
+    wait_first_ring_cycle();
+    expect_status(STICKY, '0, "trigger at the first adc_clk edge after rst_n");
+    fault_expected = 1'b1;
+    wait_chirps_started(ordinal + 1);
+    wait_until(u_adc.start_time[ordinal] + 220 * adc_period);
+    expect_status(STICKY, TRIG_EARLY, "trigger at the third adc_clk edge after rst_n");
+    clear_status(TRIG_EARLY);
+    fault_expected = 1'b0;
+    u_adc.extra_ordinal = -1;
+  endtask
+
   task automatic test_resets();
     int ordinal;
     realtime target;
@@ -1608,8 +1697,7 @@ module epu_chip_tb;
       sweep_reset_over_word(step, step % 4 == 3);
     end
     set_ctrl(ENABLE | PROC_RST | CAP_RST | IRQ_EN);
-    pulse_reset(200.0);
-    wait_first_ring_cycle();
+    release_on_trigger();
     expect_reg(ADDR_CTRL, '1, '0, "CTRL after rst_n with soft resets set");
     settle_after_reset();
 
