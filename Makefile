@@ -189,10 +189,11 @@ ci-floorplan-check:
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 OWN_DIR := $(BUILD)/signoff/own
 FINAL_NETLIST := $(BUILD)/views/$(TOP).v
-OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density ir-scaled floorplan-check
+OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density ir-scaled floorplan-check \
+  signal-layers
 OWN_CHECK_SETTINGS := SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-.PHONY: signoff own-checks current-density ir-scaled
+.PHONY: signoff own-checks current-density ir-scaled signal-layers
 
 signoff:
 	$(MAKE) --no-print-directory synth floorplan pdn place cts route gds views
@@ -216,6 +217,11 @@ own-checks:
 	cat $(OWN_DIR)/summary.txt; \
 	echo "own checks: $$passed passed, $$failed failed, logs in $(OWN_DIR)"; \
 	[ $$failed -eq 0 ]
+
+# The routed signal wires stay on Metal1 to Metal5; the ports' pad pins,
+# which the kit draws up to TopMetal2, are not wires.
+signal-layers:
+	python3 scripts/signal_layers.py $(BUILD)/route/$(TOP).def
 
 current-density:
 	python3 scripts/current_density.py --run $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG)
