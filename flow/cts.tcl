@@ -153,22 +153,27 @@ proc driver_of {net} {
 }
 
 set divider_clock [clock_iterm u_core.u_clk_rst.echo_div*]
+# The echo_clk register is clocked by a mux of its own, through an
+# inverter from core_clk (A0) in func mode and straight from core_clk (A1)
+# in test mode. Both inputs take core_clk from one buffer at the root.
 set echo_clock [clock_iterm u_core.u_clk_rst.echo_clk_out*]
-set forward_clock [input_of [driver_of [$echo_clock getNet]]]
+set forward_mux [driver_of [$echo_clock getNet]]
+set forward_clocks [list [$forward_mux findITerm A1] \
+  [input_of [driver_of [[$forward_mux findITerm A0] getNet]]]]
 set test_muxes {}
 foreach name {u_adc_mux u_ring_mux u_echo_mux} {
   lappend test_muxes [[$block findInst u_core.u_clk_rst.$name.u_cell] findITerm A1]
 }
 
 # Loads of each branch, with the clock gates, the echo divider, the
-# echo_clk register's inverter and the test clock muxes taken off the free
-# branch.
+# echo_clk register's mux and inverter and the test clock muxes taken off
+# the free branch.
 foreach branch {free pass acc} {
   set loads($branch) {}
   foreach iterm [$branch_net($branch) getITerms] {
     set inst [$iterm getInst]
     if {[$iterm isOutputSignal] || $inst eq $pass_gate || $inst eq $acc_gate || $iterm in $test_muxes
-        || $iterm eq $divider_clock || $iterm eq $forward_clock} {
+        || $iterm eq $divider_clock || $iterm in $forward_clocks} {
       continue
     }
     lappend loads($branch) $iterm
@@ -244,7 +249,7 @@ move_load [$acc_gate findITerm GCLK] $branch_input(acc)
 # The echo divider is clocked from the root by a buffer of its own, since
 # its register, mux and tree stand between core_clk and the echo_div
 # registers. Balancing later delays it to meet the taps. The echo_clk
-# register, on the falling edge, is fed the same way.
+# register's mux and inverter are fed the same way.
 set divider_buffer [place_cell $trunk_cell clk_divider [expr {$spine_x + 10.0}] $root_y]
 [input_of $divider_buffer] connect $root_net
 set divider_net [new_net clk_divider]
@@ -255,7 +260,9 @@ set forward_buffer [place_cell $trunk_cell clk_forward [expr {$spine_x + 10.0}] 
 [input_of $forward_buffer] connect $root_net
 set forward_net [new_net clk_forward]
 [output_of $forward_buffer] connect $forward_net
-move_load $forward_clock $forward_net
+foreach iterm $forward_clocks {
+  move_load $iterm $forward_net
+}
 
 # The divider's output is a clock to the echo mux and data to the rest
 # (div_phase, the echo_clk register, its own input and the scan chain).
@@ -550,7 +557,8 @@ for {set round 0} {$round < $balance_rounds} {incr round} {
 # ahead of the divider. echo_clk leaves its register on the falling core
 # edge and echo_data its registers on echo_div, half a period later by the
 # waveform, so delay ahead of the echo_clk register then gives the pads the
-# 5 ns lead of the waveform.
+# 5 ns lead of the waveform. In shift mode the same delay puts the
+# register's rising edge about as late as the echo_div registers.
 set half_period [expr {[get_property [get_clocks core_clk] period] / 2}]
 set echo_register [get_cells -filter "ref_name =~ sg13g2_sdf*" u_core.u_clk_rst.echo_clk_out*]
 set echo_clock_pin [get_pins -of_objects $echo_register -filter "is_clock"]
@@ -666,17 +674,23 @@ report_checks -path_delay min_max -group_path_count 10 -format end >> $stage_dir
 # read data pin drove 68 fF of routed wire against a limit of 64. test_mode
 # is held by case analysis in both modes, so the timer gives its 4 mm net
 # no slew, which sign-off judges all the same; the case is lifted for the
-# repair, and the constraints are read again after it.
-foreach mode {func shift} {
-  set_mode $mode
-  unset_case_analysis [get_ports test_mode]
+# repair, and the constraints are read again after it. Timing repair
+# rebuffers that net with small inverters as it sees fit (2.79 ns at
+# sign-off against 2.51), so design repair runs once more after it.
+proc repair_design_uncased {} {
+  foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports test_mode]
+  }
+  estimate_parasitics -placement
+  repair_design -slew_margin 20 -cap_margin 20
+  foreach mode {func shift} {
+    read_sdc -mode $mode constraints/$::design.$mode.sdc
+  }
+  estimate_parasitics -placement
 }
-estimate_parasitics -placement
-repair_design -slew_margin 20 -cap_margin 20
-foreach mode {func shift} {
-  read_sdc -mode $mode constraints/$design.$mode.sdc
-}
-estimate_parasitics -placement
+
+repair_design_uncased
 
 # Setup is repaired at the slow corner and hold at the fast one, in both
 # modes. Two groups of ends keep more hold in hand, given for the repair
@@ -718,6 +732,7 @@ foreach mode {func shift} {
   set_mode $mode
   unset_clock_uncertainty -hold [concat $macro_clock_pins $echo_clock_pins]
 }
+repair_design_uncased
 set_mode func
 
 # Setup repair can string long chains of its buffers along a side path.

@@ -16,7 +16,11 @@ proc cell_centre {inst} {
 # A flop's branch is the first cell ahead of its clock pin that is neither
 # a buffer nor an inverter (a pad, clock mux or clock gate), and its edge is
 # the parity of the inverters on the way. The first net on the way with the
-# branch's own polarity clocks the lockup latches.
+# branch's own polarity clocks the lockup latches. Behind a mux between a
+# clock and its inverse (the echo_clk register's), the mux's test mode
+# input clocks them instead, because the mux output carries the falling
+# edge in func mode and the clock check would take such a latch for a
+# sink 5 ns late.
 proc net_driver {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm getIoType] eq "OUTPUT"} {
@@ -41,6 +45,14 @@ proc clock_branch {flop} {
     lappend cells $inst
     if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName] -> kind]} {
       set root "[$inst getName]/[[$driver getMTerm] getName]"
+      if {$inversions == 0 && [string match sg13g2_mux2_* [[$inst getMaster] getName]]} {
+        set test_net [[$inst findITerm A1] getNet]
+        set inverter [net_driver [[$inst findITerm A0] getNet]]
+        if {$inverter ne "NULL" && [string match sg13g2_inv_* [[[$inverter getInst] getMaster] getName]]
+            && [[[$inverter getInst] findITerm A] getNet] eq $test_net} {
+          set nets_by_parity [list $test_net]
+        }
+      }
       break
     }
     set net [[$inst findITerm A] getNet]
@@ -253,10 +265,13 @@ proc pad_iterm {block port_name pin} {
 # CHAIN ENDS
 # Each chain takes the known rising-edge flop nearest its scan_out pad as
 # its last unit, wherever that flop stands. A flop that drives a clock mux
-# or buffer (echo_div) is left out, to keep the pad's wire off a clock.
+# or buffer (echo_div) or a pad (the echo_clk register and the other
+# outputs) is left out, to keep the scan_out wire off a clock and off a
+# port's own path.
 proc feeds_clock {flop clock_cells} {
   foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
-    if {[dict exists $clock_cells [$iterm getInst]]} {
+    set inst [$iterm getInst]
+    if {[dict exists $clock_cells $inst] || [string match PAD* [[$inst getMaster] getType]]} {
       return 1
     }
   }
@@ -366,7 +381,10 @@ proc output_net {block iterm name} {
 # LOCKUP LATCHES
 # A latch goes between two flops of different branches or edges. It is
 # open while the launching branch's clock is low, so the capturing branch
-# gets half a period of hold. RESET_B has a tie cell of its own.
+# gets half a period of hold. RESET_B has a tie cell of its own. The latch
+# stands beside the launching flop, so that the long wire to the next
+# branch hangs on the latch and not on a flop that drives a pad: halfway
+# along, it added 0.5 ns to the echo_clk output.
 proc add_lockup {block latch_master tie_master name from_net clock_net x y} {
   set latch [odb::dbInst_create $block $latch_master $name]
   set tie [odb::dbInst_create $block $tie_master ${name}_tie]
@@ -398,11 +416,9 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
   set chain_lockups 0
   foreach flop $order($chain) {
     if {$previous ne "NULL" && $flop_branch($previous) ne $flop_branch($flop)} {
-      lassign [cell_centre $previous] x0 y0
-      lassign [cell_centre $flop] x1 y1
+      lassign [cell_centre $previous] x y
       lassign [add_lockup $block $lockup_master $tie_master scan_lockup_$lockup_count \
-        $previous_net $flop_clock($previous) [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]] \
-        latch previous_net
+        $previous_net $flop_clock($previous) $x $y] latch previous_net
       puts $chains_out "$chain $position [$latch getName] lockup"
       incr position
       incr chain_lockups

@@ -70,8 +70,22 @@ module clk_rst (
   end
 
   // The forwarded clock rises on the falling core edge half a period before
-  // echo_div rises, which leads every data change at the pins by 5 ns.
-  always_ff @(negedge core_clk or negedge rst_core_n) begin
+  // echo_div rises, which leads every data change at the pins by 5 ns. In
+  // test mode its register takes the rising edge, so that the port meets
+  // the tester's strobe against core_clk.
+  logic core_clk_n;
+  logic clk_forward;
+
+  assign core_clk_n = ~core_clk;
+
+  clock_mux u_forward_mux (
+    .clk0(core_clk_n),
+    .clk1(core_clk),
+    .select(test_mode),
+    .clk(clk_forward)
+  );
+
+  always_ff @(posedge clk_forward or negedge rst_core_n) begin
     if (!rst_core_n) begin
       echo_clk_out <= 1'b0;
     end else begin
