@@ -216,20 +216,17 @@ proc add_box {swire layer box} {
   odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
 }
 
-# TopVia2 array over the overlap of two boxes, by the kit's via rule
-# (0.9 um cuts at 1.96 um, 0.5 um enclosure).
-proc add_top_vias {block swire box_a box_b} {
-  set x0 [expr {max([lindex $box_a 0], [lindex $box_b 0])}]
-  set y0 [expr {max([lindex $box_a 1], [lindex $box_b 1])}]
-  set x1 [expr {min([lindex $box_a 2], [lindex $box_b 2])}]
-  set y1 [expr {min([lindex $box_a 3], [lindex $box_b 3])}]
+# TopVia2 array over a box, by the kit's via rule (0.9 um cuts at 1.96 um,
+# 0.5 um enclosure). It returns 0 where the box takes no cut.
+proc add_via_array {block swire box} {
+  lassign $box x0 y0 x1 y1
   set cut 900
   set space 1060
   set enclosure 500
   set columns [expr {($x1 - $x0 - 2 * $enclosure + $space) / ($cut + $space)}]
   set rows [expr {($y1 - $y0 - 2 * $enclosure + $space) / ($cut + $space)}]
   if {$columns < 1 || $rows < 1} {
-    error "pad link overlap $x0 $y0 $x1 $y1 takes no TopVia2 cut"
+    return 0
   }
   set name pad_link_via_${columns}x$rows
   set via [$block findVia $name]
@@ -253,6 +250,77 @@ proc add_top_vias {block swire box_a box_b} {
     $via setViaParams $params
   }
   odb::dbSBox_create $swire $via [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}] STRIPE
+  return 1
+}
+
+# Outlines of the TopVia2 arrays of both supplies that come near a box.
+proc top_vias_near {block box margin} {
+  lassign $box x0 y0 x1 y1
+  set found {}
+  foreach net_name {VDD VSS} {
+    foreach swire [[$block findNet $net_name] getSWires] {
+      foreach sbox [$swire getWires] {
+        if {![$sbox isVia] || [$sbox xMax] + $margin <= $x0 || [$sbox xMin] - $margin >= $x1
+            || [$sbox yMax] + $margin <= $y0 || [$sbox yMin] - $margin >= $y1} {
+          continue
+        }
+        set via [$sbox getBlockVia]
+        if {$via eq "NULL" || ![$via hasParams]
+            || [[[$via getViaParams] getCutLayer] getName] ne "TopVia2"} {
+          continue
+        }
+        lappend found [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+      }
+    }
+  }
+  return $found
+}
+
+# Parts of a box outside another.
+proc box_minus {box hole} {
+  lassign $box x0 y0 x1 y1
+  lassign $hole h0 k0 h1 k1
+  if {$h1 <= $x0 || $h0 >= $x1 || $k1 <= $y0 || $k0 >= $y1} {
+    return [list $box]
+  }
+  set parts {}
+  if {$h0 > $x0} {lappend parts [list $x0 $y0 $h0 $y1]}
+  if {$h1 < $x1} {lappend parts [list $h1 $y0 $x1 $y1]}
+  set m0 [expr {max($x0, $h0)}]
+  set m1 [expr {min($x1, $h1)}]
+  if {$k0 > $y0} {lappend parts [list $m0 $y0 $m1 $k0]}
+  if {$k1 < $y1} {lappend parts [list $m0 $k1 $m1 $y1]}
+  return $parts
+}
+
+# TopVia2 arrays over the overlap of two boxes. Where a grid strap crosses
+# the ring inside the overlap, pdngen has drawn an array of its own there,
+# and a second array on another grid gave cut shorts and cut spacings. The
+# overlap is therefore cut around every TopVia2 array already drawn, its
+# own new ones included, held off by the cut spacing of 1.06 um.
+proc add_top_vias {block swire box_a box_b} {
+  set x0 [expr {max([lindex $box_a 0], [lindex $box_b 0])}]
+  set y0 [expr {max([lindex $box_a 1], [lindex $box_b 1])}]
+  set x1 [expr {min([lindex $box_a 2], [lindex $box_b 2])}]
+  set y1 [expr {min([lindex $box_a 3], [lindex $box_b 3])}]
+  set space 1060
+  set pending [list [list $x0 $y0 $x1 $y1]]
+  set arrays 0
+  while {[llength $pending] > 0} {
+    set piece [lindex $pending 0]
+    set pending [lrange $pending 1 end]
+    set near [top_vias_near $block $piece $space]
+    if {[llength $near] == 0} {
+      incr arrays [add_via_array $block $swire $piece]
+      continue
+    }
+    lassign [lindex $near 0] v0 w0 v1 w1
+    set hole [list [expr {$v0 - $space}] [expr {$w0 - $space}] [expr {$v1 + $space}] [expr {$w1 + $space}]]
+    set pending [concat $pending [box_minus $piece $hole]]
+  }
+  if {$arrays == 0} {
+    error "pad link overlap $x0 $y0 $x1 $y1 takes no TopVia2 cut"
+  }
 }
 
 set vdd_net [$block findNet VDD]
