@@ -55,7 +55,7 @@ endef
 POST_SETUP_TCL ?=
 POST_FLOORPLAN_TCL ?=
 POST_PDN_TCL ?=
-PRE_PLACE_TCL ?=
+PRE_PLACE_TCL ?= tools/noise_cures_off.tcl
 POST_PLACE_TCL ?=
 PRE_CTS_TCL ?= tools/noise_cures_off.tcl
 POST_CTS_TCL ?=
