@@ -13,7 +13,8 @@ FLOW_SETUP := flow/setup.tcl flow/bondpad_70x70.lef tools/tools.mk
 FLOORPLAN_INPUTS := $(FLOW_SETUP) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
   flow/scan_swap.tcl $(SYNTH_NETLIST)
 PDN_INPUTS := $(FLOW_SETUP) flow/pdn.tcl
-PLACE_INPUTS := $(FLOW_SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FUNC)
+PLACE_INPUTS := $(FLOW_SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FUNC) \
+  $(PRE_PLACE_TCL) $(POST_PLACE_TCL)
 
 # Hook scripts for the layout tool are named by tools/tools.mk.
 FLOW_HOOKS := POST_SETUP_TCL POST_FLOORPLAN_TCL POST_PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL

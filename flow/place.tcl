@@ -12,8 +12,11 @@ if {[info exists ::env(SDC)]} {
 read_sdc $sdc
 
 # ESTIMATES
-set_wire_rc -signal -layers {Metal2 Metal3}
-set_wire_rc -clock -layers {Metal4 Metal5}
+# The extracted values that the clock tree stage uses (0.140 fF/um on
+# signal nets, 0.112 on clock nets), where the LEF's layers give 0.09 and
+# the placed slack came out optimistic.
+set_wire_rc -signal -resistance 5.15e-4 -capacitance 1.40e-4
+set_wire_rc -clock -resistance 5.15e-4 -capacitance 1.12e-4
 
 source_hook PRE_PLACE_TCL
 
