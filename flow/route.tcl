@@ -86,7 +86,8 @@ note "antenna nets at global route: $antenna_before, after repair $antenna_after
 
 # FILLERS
 # Fill cells only: the decap cells break rule M1.b.
-filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+filler_placement $filler_cells
 global_connect
 check_placement -verbose
 
@@ -95,17 +96,53 @@ set route_threads 8
 if {[info exists ::env(ROUTE_THREADS)]} {
   set route_threads $::env(ROUTE_THREADS)
 }
-file delete $stage_dir/drc.rpt
-set_thread_count $route_threads
-detailed_route -output_drc $stage_dir/drc.rpt -verbose 1
-set_thread_count $thread_count
-set drc_count 0
-if {[file exists $stage_dir/drc.rpt]} {
-  set drc_count [llength [regexp -all -inline -line {^violation type} [exec cat $stage_dir/drc.rpt]]]
+
+proc route_in_detail {label} {
+  file delete $::stage_dir/drc.rpt
+  set_thread_count $::route_threads
+  detailed_route -output_drc $::stage_dir/drc.rpt -verbose 1
+  set_thread_count $::thread_count
+  set drc_count 0
+  if {[file exists $::stage_dir/drc.rpt]} {
+    set drc_count [llength [regexp -all -inline -line {^violation type} [exec cat $::stage_dir/drc.rpt]]]
+  }
+  note "router violations$label: $drc_count"
+  set antenna_final [check_antennas -report_file $::stage_dir/antenna.rpt]
+  note "antenna nets after detailed route$label: $antenna_final"
 }
-note "router violations: $drc_count"
-set antenna_final [check_antennas -report_file $stage_dir/antenna.rpt]
-note "antenna nets after detailed route: $antenna_final"
+
+route_in_detail " before the routed repair"
+
+# Slack comes from an extraction of the routed wires by the open flow's
+# rules for the kit where they are installed, else by the LEF's layers.
+# It is one extraction for both corners, so an estimate; sign-off extracts
+# its own.
+set rules_args {}
+if {[info exists ::env(FLOW_HOME)]} {
+  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
+  if {[file exists $rules]} {
+    set rules_args [list -ext_model_file $rules]
+  }
+}
+
+# REPAIR ON THE ROUTED WIRES
+# A detailed route that detours around a memory can carry half again the
+# wire of its global route (_07709_, 0.17 pF against 0.11, and 2.75 ns of
+# slew at sign-off against 2.51), which no earlier repair sees. Slew and
+# load are repaired once more on the extracted wires, with the fillers
+# lifted, and the nets that changed are routed again.
+extract_parasitics {*}$rules_args -for_timing
+write_spef $stage_dir/${design}_first.spef
+read_spef $stage_dir/${design}_first.spef
+remove_fillers
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+detailed_placement
+global_route -end_incremental
+filler_placement $filler_cells
+global_connect
+check_placement -verbose
+route_in_detail ""
 
 source_hook POST_ROUTE_TCL
 
@@ -125,17 +162,6 @@ foreach inst [$block getInsts] {
 write_verilog -remove_cells $empty_masters $stage_dir/$design.v
 
 # REPORTS
-# Slack comes from an extraction of the routed wires by the open flow's
-# rules for the kit where they are installed, else by the LEF's layers.
-# It is one extraction for both corners, so an estimate; sign-off extracts
-# its own.
-set rules_args {}
-if {[info exists ::env(FLOW_HOME)]} {
-  set rules $::env(FLOW_HOME)/platforms/ihp-sg13g2/rcx_patterns.rules
-  if {[file exists $rules]} {
-    set rules_args [list -ext_model_file $rules]
-  }
-}
 extract_parasitics {*}$rules_args -for_timing
 write_spef $stage_dir/$design.spef
 note "timing after detailed route, extracted (ns): scene, setup WNS, TNS, hold WNS, TNS"
