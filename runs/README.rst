@@ -9,10 +9,12 @@ Run                        Stage reached       WNS (ns)   TNS (ns)   Hold     Ov
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 synth W=24                 synthesis           -1.86      -260.0     n/a      n/a       n/a    38,768 cells                fft_width.rst
 synth W=20                 synthesis           -2.06      -294.3     n/a      n/a       n/a    35,608 cells                fft_width.rst
+place W=20                 placement           0.000      0.000      n/a      1         n/a    53.5% utilization           floorplan_trial.rst
 route, LEF wire values     detailed route      -0.032     -0.054     +0.072   0         320    3,288,094 um2 (54%)         cts_route_first.rst
 route, nets unannotated    detailed route      0.000      0.000      -0.157   0         320    3,288,787 um2 (54%)         cts_route_first.rst
 cts W=20                   clock tree          0.000      0.000      +0.077   n/a       n/a    3,287,655 um2 (54%)         cts_route_first.rst
 route W=20                 detailed route      0.000      0.000      +0.048   0         320    3,287,698 um2 (54%)         cts_route_first.rst
+sign-off 1                 sign-off, no GDS    0.000      0.000      +0.048   0         0      614,514 um2 cells (53.9%)   signoff_first.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
