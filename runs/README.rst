@@ -15,12 +15,14 @@ route, nets unannotated    detailed route      0.000      0.000      -0.157   0 
 cts W=20                   clock tree          0.000      0.000      +0.077   n/a       n/a    3,287,655 um2 (54%)         cts_route_first.rst
 route W=20                 detailed route      0.000      0.000      +0.048   0         320    3,287,698 um2 (54%)         cts_route_first.rst
 sign-off 1                 sign-off, no GDS    0.000      0.000      +0.048   0         0      614,514 um2 cells (53.9%)   signoff_first.rst
+route, back-end fixes      detailed route      0.000      0.000      +0.008   0         0      3,290,028 um2 (54%)         backend_fixes.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
 From the clock tree on, hold is the worst of both modes at the fast
-corner, and the DRC column counts the router's violations, all of them on
-the power grid's pad link vias. A zero WNS there is a lockup latch that
-borrows time; the echo_clk output misses in shift mode in every such run.
-The hold of the unannotated run and of the last route is sign-off's, the
-others the flow's own.
+corner, and the DRC column counts the router's violations. Up to route
+W=20 they all lay on the power grid's pad link vias. A zero WNS there is a
+lockup latch that borrows time. The echo_clk output misses in shift mode
+in every run before the back-end fixes. Hold is sign-off's in the
+unannotated run, in route W=20 and in the rows after it, and the flow's
+own in the others.
