@@ -20,8 +20,11 @@ nearest neighbour first, starting at its scan_in pad, and then shortened by
 are used up, so it changes branch only a few times, and each change gets a
 lockup latch. A few flops are placed by rule rather than by distance:
 
-- The falling-edge echo_clk register (``u_clk_rst.echo_clk_out``) heads its
-  chain.
+- The echo_clk register (``u_clk_rst.echo_clk_out``) takes the falling
+  core_clk edge in the function and, through a clock mux of its own, the
+  rising edge in test mode, so in shift mode it is an ordinary rising-edge
+  flop on a branch of its own. No chain ends on it or on any other flop
+  that drives a pad.
 - The first stage of every synchroniser (``stage1`` of sync2 and
   reset_sync) is stitched straight into its second stage. No first stage
   can then feed a lockup latch or a scan_out pad, which the crossing check
@@ -59,7 +62,7 @@ Branch (root cell)                 Flops   Clock in the function
 ``u_adc_mux`` (clock mux)          192     adc_clk
 ``u_ring_mux`` (clock mux)         95      ring_clk
 ``u_echo_mux`` (clock mux)         19      echo_div
-``u_pad_core_clk``, inverted       1       falling core_clk edge
+``u_forward_mux`` (clock mux)      1       falling core_clk edge
 =================================  ======  ================================
 
 Lockup latches
@@ -73,13 +76,8 @@ skew between the two branches once the clock tree is built. RESET_B has a
 tie-high cell of its own. Latches and ties are named ``scan_lockup_N`` and
 ``scan_lockup_N_tie``.
 
-Note that the falling-edge register must stand at a chain's head. After a
-rising-edge flop it would take that flop's new bit in the same cycle, and
-the rising-edge flop's captured bit would be lost. At the head it takes
-scan_in at the falling edge, 5 to 20 ns after the tester has driven it, and
-adds no cycle. Its chain therefore holds one bit more than its shift length.
-The latch behind it is kept for the uniform rule, although the half period
-already covers hold there.
+A latch sits beside the flop that launches into it, so the scan wire
+between them adds no delay to the launching flop's functional loads.
 
 Chains file
 ~~~~~~~~~~~
@@ -179,8 +177,11 @@ to the rule for chain ends above.
 Last run
 --------
 
-The figures above come from one run on commit abeb3a5, whose RTL was last
-changed in 43d3052 (4,099 flops). The netlist was synthesized with
+The chain figures above come from one run on commit abeb3a5, whose RTL was
+last changed in 43d3052 (4,099 flops). After the echo_clk register moved to
+the rising edge in test mode (commit bce1c9a), both checks passed again on
+the placed and the routed netlists of commit 6c0d413; the chain lengths of
+that run differ from the table by a flop or two. The netlist was synthesized with
 ``tools/synth.tcl`` in a scratch folder and taken through
 ``flow/floorplan.tcl``, ``flow/pdn.tcl`` and ``flow/place.tcl``, which
 stitches the chains. The layout checks of ``scripts/ci_flow_checks.tcl``
