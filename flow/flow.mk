@@ -10,7 +10,7 @@ PDN_DB := $(PDN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 
 FLOW_SETUP := flow/setup.tcl flow/bondpad_70x70.lef tools/tools.mk
-FLOORPLAN_INPUTS := $(FLOW_SETUP) flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
+FLOORPLAN_INPUTS := $(FLOW_SETUP) flow/flow.mk flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
   flow/scan_swap.tcl $(SYNTH_NETLIST)
 PDN_INPUTS := $(FLOW_SETUP) flow/pdn.tcl
 PLACE_INPUTS := $(FLOW_SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(SDC_FUNC) \
@@ -18,7 +18,11 @@ PLACE_INPUTS := $(FLOW_SETUP) flow/place.tcl $(wildcard flow/scan_stitch.tcl) $(
 
 # Hook scripts for the layout tool are named by tools/tools.mk.
 FLOW_HOOKS := POST_SETUP_TCL POST_FLOORPLAN_TCL POST_PDN_TCL PRE_PLACE_TCL POST_PLACE_TCL
-FLOW_ENV := BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) \
+# The outline was frozen with the RTL: a 2,468.64 x 2,472.12 um core, the
+# whole sites and rows at or above this side.
+CORE_SIDE ?= 2468.5
+
+FLOW_ENV := CORE_SIDE=$(CORE_SIDE) BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) NETLIST=$(SYNTH_NETLIST) SDC=$(SDC_FUNC) \
   $(foreach hook,$(FLOW_HOOKS),$(hook)=$($(hook)))
 
 # $(call flow_stage,SCRIPT,LOG)

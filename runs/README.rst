@@ -14,6 +14,7 @@ route, LEF wire values     detailed route      -0.032     -0.054     +0.072   0 
 route, nets unannotated    detailed route      0.000      0.000      -0.157   0         320    3,288,787 um2 (54%)         cts_route_first.rst
 cts W=20                   clock tree          0.000      0.000      +0.077   n/a       n/a    3,287,655 um2 (54%)         cts_route_first.rst
 route W=20                 detailed route      0.000      0.000      +0.048   0         320    3,287,698 um2 (54%)         cts_route_first.rst
+RTL freeze                 synthesis           n/a        n/a        n/a      n/a       n/a    35,534 cells                rtl_freeze.rst
 sign-off 1                 sign-off, no GDS    0.000      0.000      +0.048   0         0      614,514 um2 cells (53.9%)   signoff_first.rst
 route, back-end fixes      detailed route      0.000      0.000      +0.008   0         0      3,290,028 um2 (54%)         backend_fixes.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
