@@ -3,7 +3,7 @@
 # merged in, the kit's seal ring, then fill. FINISH_DEF may name the placed
 # DEF to try the steps before a routed database exists.
 FINISH_DEF ?= $(BUILD)/route/$(TOP).def
-FINISH_DIR := $(BUILD)/finish
+FINISH_DIR := $(BUILD)/gds
 FINAL_DIR := $(BUILD)/final
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
 FINAL_DEF := $(FINAL_DIR)/$(TOP).def

@@ -1,5 +1,6 @@
 import argparse
 import json
+import os
 import re
 import sys
 import time
@@ -34,7 +35,9 @@ with open(args.rules) as file:
 options = db.LoadLayoutOptions()
 config = options.lefdef_config
 config.map_file = args.map
-config.lef_files = args.lef
+# The reader takes a relative LEF path from the DEF's folder, so every path
+# is made absolute.
+config.lef_files = [os.path.abspath(path) for path in args.lef]
 config.read_lef_with_def = False
 config.produce_cell_outlines = False
 config.produce_placement_blockages = False
@@ -51,12 +54,23 @@ top = tops[0]
 dbu = layout.dbu
 print(f"gds: read {args.def_file} as {top.name} in {time.time() - start:.1f} s")
 
+# MACROS
+# Every master of the DEF must come from a LEF, as the reader places a
+# macro that it does not know as an empty cell without its size.
+masters = {instance.cell.name for instance in top.each_inst() if not instance.cell.name.startswith("VIA_")}
+lef_macros = set()
+for path in args.lef:
+    with open(path) as file:
+        lef_macros.update(re.findall(r"^\s*MACRO (\S+)", file.read(), re.M))
+unknown = sorted(masters - lef_macros)
+if unknown:
+    sys.exit(f"gds: no LEF macro for {' '.join(unknown[:10])}")
+
 # LIBRARY LAYOUTS
 # Each master that a library holds is emptied and gets a copy of the
 # library's cell tree. Cells below a master may share names across the
 # libraries (the SRAMs share their own cells), and copy_tree keeps each
 # library's copy apart.
-masters = {instance.cell.name for instance in top.each_inst() if not instance.cell.name.startswith("VIA_")}
 libraries = []
 for path in args.gds:
     library = db.Layout()
