@@ -16,6 +16,7 @@ cts W=20                   clock tree          0.000      0.000      +0.077   n/
 route W=20                 detailed route      0.000      0.000      +0.048   0         320    3,287,698 um2 (54%)         cts_route_first.rst
 RTL freeze                 synthesis           n/a        n/a        n/a      n/a       n/a    35,534 cells                rtl_freeze.rst
 sign-off 1                 sign-off, no GDS    0.000      0.000      +0.048   0         0      614,514 um2 cells (53.9%)   signoff_first.rst
+sign-off 2                 sign-off with GDS   0.000      0.000      +0.008   0         261    53.9% utilization           signoff_second.rst
 route, back-end fixes      detailed route      0.000      0.000      +0.008   0         0      3,290,028 um2 (54%)         backend_fixes.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
