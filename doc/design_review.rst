@@ -4,8 +4,9 @@ Design review
 The plan was reviewed against the requirements before the RTL was written.
 Each finding below was shown with a concrete failing case. Serious findings
 have a testbench run, an assertion or a layout run that covers them. The
-status column says what has been run on the current design; ``open`` means
-the covering test or run exists in the plan but has not yet passed.
+status column says what has been run on the current design: "passes on
+the RTL" for a bench run, "passes" where the run on the routed layout
+(sign-off 2, ``runs/signoff_second.rst``) passed too.
 
 Findings of the first review
 ----------------------------
@@ -85,16 +86,18 @@ Findings of the first review
      - serious
      - In the bands the rails are fed from TopMetal1 straps by via stacks;
        Metal5 straps stay over the macros.
-     - The first grid's check and IR run, with the current-density script
-       reading every layer and via.
-     - open
+     - The grid and ir checks of sign-off 2, and the current-density script
+       on its supply currents (28.4% of the DC limit at 1.25 times the load,
+       every layer and via read).
+     - passes
    * - R8
      - No output pad's Liberty limits reach the 10 pF board load.
      - serious
      - Keep the 16 mA pad and list every output pad's outside pin under
        ``[[timing.macro_pin]]``, so it is held to its tables' range.
-     - The electrical check at every corner on the routed chip.
-     - open
+     - The electrical check at every corner on the routed chip (sign-off 2),
+       with the listed pad pins held to their tables' range.
+     - passes
    * - R9
      - The tracker's two-cycle recurrence put the whole 16x16 multiply and its
        adder in one cycle (about 11.1 ns with margins).
@@ -102,16 +105,18 @@ Findings of the first review
      - Cycle one ends with the gain products in carry-save form; cycle two
        merges them with the state in one 3:2 stage and one adder.
      - Trial synthesis and placed timing of the tracker loop at the slow
-       corner.
-     - open
+       corner, and the slack check of sign-off 2, in which no tracker path
+       is among the worst.
+     - passes
    * - R10
      - The spine could not sit at x = 850 um, since bank1 with its channel and
        halo ends at 904.5 um.
      - minor
      - The spine runs at about 905 to 1,055 um with acc0 and acc2
        right-aligned with bank1.
-     - The floorplan check of macro positions.
-     - open
+     - The floorplan check (orientations, halos, channels) and the placed
+       layout, whose spine runs east of bank1 and acc0.
+     - passes
    * - R11
      - Interpolation on the mapped curve turned a centred peak on a false
        echo's flank into a quarter-bin error.
@@ -124,8 +129,9 @@ Findings of the first review
        setup 0.3 to 1.0 ns, accumulator access up to 7.7 ns).
      - minor
      - Figures corrected; about 1,000 hold delay cells budgeted.
-     - Hold at the fast corner after routing.
-     - open
+     - Hold at the fast corner after routing: +0.008 ns at a curve memory
+       data pin in sign-off 2.
+     - passes
 
 Cases of the second review
 --------------------------
@@ -166,8 +172,9 @@ Cases of the second review
      - Power activity is taken from the last accumulated sample to the result
        record of a measurement in the workload run, with the next chirp
        arriving at 20 MS/s.
-     - The sign-off power and IR runs with that window.
-     - open
+     - The workload run prints one pass's window (16,520 cycles), which the
+       power and ir checks of sign-off 2 use.
+     - passes
    * - S4
      - A change of N during a pass gave the running measurement the wrong
        log N, so the curve rose by 12 dB.
