@@ -61,6 +61,10 @@ floorplan-check          PASS    53% utilization, orientations, halos, sides
 signal-layers            PASS    42,664 routed signal nets on Metal1 to Metal5
 =======================  ======  ==============================================
 
-ir-scaled reads the run's report.json, which a run writes at its end, so
-it had not run on this layout; the first run's drop of 4.93 mV gives
-6.16 mV (0.51%) at 1.25 times its load.
+ir-scaled reads a run's report.json, which a run writes at its end. A
+second run on the same checkout, ``--only
+slack,clocks,power,ir,placement,electrical,bench --record``, passed all
+seven checks in 4.6 minutes and wrote ``runs/signoff.csv``. Its power is
+85.96 mW over the pass window, and ir-scaled on its report gives 5.83 mV
+on VDD and 5.54 mV on VSS at 1.25 times the load (0.49% and 0.46% of
+1.2 V, against 2%).
