@@ -81,11 +81,16 @@ tm2-spacing-test: $(FINAL_GDS)
 
 # DRC TRIAL
 # The kit's deck outside sign-off, to find faults early. DRC_OPTIONS go to
-# the kit's runner; the extra rules take over an hour on this die.
-DRC_OPTIONS ?= --disable_extra_rules
+# the kit's runner. The density rules run on one core for over an hour on
+# this die, so they are left out here; add --density_only to run them
+# alone. Markers wholly inside the kit's SRAMs are listed apart, as
+# sign-off reads the SRAMs as black boxes.
+DRC_OPTIONS ?= --disable_extra_rules --no_density
+DRC_LIBRARY_CELLS := RM_IHPSG13_*
+
 drc-trial: $(FINAL_GDS)
 	$(KLAYOUT_PYTHON) scripts/drc_trial.py $(FINAL_GDS) --top $(TOP) --run-dir $(BUILD)/drc_trial \
-	  --threads $(THREADS) $(DRC_OPTIONS)
+	  --threads $(THREADS) --library-cells '$(DRC_LIBRARY_CELLS)' $(DRC_OPTIONS)
 
 clean-finish:
 	rm -rf $(FINISH_DIR) $(FINAL_DIR) $(BUILD)/drc_trial
