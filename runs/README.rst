@@ -18,6 +18,7 @@ RTL freeze                 synthesis           n/a        n/a        n/a      n/
 sign-off 1                 sign-off, no GDS    0.000      0.000      +0.048   0         0      614,514 um2 cells (53.9%)   signoff_first.rst
 sign-off 2                 sign-off with GDS   0.000      0.000      +0.008   0         261    53.9% utilization           signoff_second.rst
 route, back-end fixes      detailed route      0.000      0.000      +0.008   0         0      3,290,028 um2 (54%)         backend_fixes.rst
+GDS, seal ring and fill    GDS                 n/a        n/a        n/a      n/a       0      3,259 um die, sealed        gds_first.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -28,3 +29,5 @@ lockup latch that borrows time. The echo_clk output misses in shift mode
 in every run before the back-end fixes. Hold is sign-off's in the
 unannotated run, in route W=20 and in the rows after it, and the flow's
 own in the others.
+In the GDS row the DRC column counts the kit deck's markers outside the
+kit's SRAMs, main and density rules.
