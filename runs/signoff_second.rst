@@ -7,7 +7,9 @@ bce1c9a), the first run with a GDS. Every check but drc had ended after
 17 minutes. The drc check's front-end and back-end rules ended after about
 six minutes, but its density rules had reached only the Activ and poly
 layers after 40 minutes, so the run had given no verdict when this record
-was written. The figures below are the checks' own lines from its log.
+was first written. It ended after 148 minutes: SIGNOFF FAIL with 26
+checks passed, drc and lvs failed and routing open. The density rules
+passed; the six failing drc items are the back-end rules at the bond pads. The figures below are the checks' own lines from its log.
 
 =========================================  =======================================
 Result                                     Checks
