@@ -107,3 +107,8 @@ load_ff = 10000.0
 [[goal]]
 figure = "bench_max_measurement_cycles"
 max = 20000
+
+# Outline fixed at RTL freeze: 3,259 um square die for 53% utilization.
+[[goal]]
+figure = "die_area_um2"
+max = 10621081
