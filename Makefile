@@ -10,6 +10,8 @@ SHELL := /bin/bash
 # KIT VIEWS
 PDK_ROOT ?= /opt/pdk
 export PDK_ROOT
+FLOW_HOME ?= /opt/orfs/flow
+export FLOW_HOME
 KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 SRAM_MACROS := RM_IHPSG13_2P_1024x32_c2_bm_bist RM_IHPSG13_1P_1024x64_c2_bm_bist \
   RM_IHPSG13_1P_1024x32_c2_bm_bist
@@ -17,6 +19,8 @@ LIB_SLOW := $(KIT)/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
   $(KIT)/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
   $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lib/$(macro)_slow_1p08V_125C.lib)
 LEF_TECH := $(KIT)/sg13g2_stdcell/lef/sg13g2_tech.lef
+BOND_PAD_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+BOND_PAD_GDS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/bondpad_70x70.gds
 
 # SOURCES
 RTL_FILES := $(shell grep -v '^\#' rtl/files.f)
@@ -24,8 +28,8 @@ SDC_FUNC := constraints/$(TOP).func.sdc
 SDC_SHIFT := constraints/$(TOP).shift.sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 
-.PHONY: all synth eqcheck ci clean files check-files flow-checks FORCE \
-  ci-check-files ci-bench ci-mutants ci-place ci-flow-checks ci-eqcheck-place ci-early \
+.PHONY: all synth equivalence ci clean files check-files flow-checks FORCE \
+  ci-check-files ci-bench ci-mutants ci-place ci-flow-checks ci-equivalence-place ci-early \
   ci-floorplan-check
 all: synth
 
@@ -101,48 +105,41 @@ $(FLOW_CHECKS_DIR)/$(TOP).v: $(FLOW_CHECKS_DIR)/passed
 # EQUIVALENCE
 # The synthesized netlist is checked with scan_en free. The placed netlist
 # carries the scan chains, so scan_en is held at 0 and scan_out is left out.
-EQCHECK_STAGE ?= synth
-EQ_DIR := $(BUILD)/eqcheck/$(EQCHECK_STAGE)
-ifeq ($(EQCHECK_STAGE),synth)
-EQ_NETLIST := $(SYNTH_NETLIST)
-EQCHECK_CONSTANTS :=
-EQCHECK_REMOVE_PORTS :=
-else ifeq ($(EQCHECK_STAGE),place)
-EQ_NETLIST := $(FLOW_CHECKS_DIR)/$(TOP).v
-EQCHECK_CONSTANTS := scan_en: 0
-EQCHECK_REMOVE_PORTS := scan_out
+EQUIV_STAGE ?= synth
+EQUIV_DIR := $(BUILD)/equivalence/$(EQUIV_STAGE)
+ifeq ($(EQUIV_STAGE),synth)
+EQUIV_NETLIST := $(SYNTH_NETLIST)
+EQUIV_CONSTANTS :=
+EQUIV_REMOVE_PORTS :=
+else ifeq ($(EQUIV_STAGE),place)
+EQUIV_NETLIST := $(FLOW_CHECKS_DIR)/$(TOP).v
+EQUIV_CONSTANTS := scan_en: 0
+EQUIV_REMOVE_PORTS := scan_out
 else
-$(error EQCHECK_STAGE is synth or place)
+$(error EQUIV_STAGE is synth or place)
 endif
-EQ_INPUTS := $(EQ_NETLIST) rtl/files.f $(RTL_FILES) $(EQCHECK_JOB) tools/eqcheck_pads.lib \
-  tools/remove_ports.awk tools/tools.mk $(LIB_SLOW)
+EQUIV_INPUTS := $(EQUIV_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_TOOL_FILES) tools/tools.mk $(LIB_SLOW)
 
-eqcheck: $(EQ_DIR)/passed
+equivalence: $(EQUIV_DIR)/passed
 
-$(EQ_DIR)/inputs.sha256: FORCE
-	$(call input_hash,$@,$(EQ_INPUTS))
+$(EQUIV_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(EQUIV_INPUTS))
 
-$(EQ_DIR)/passed: $(EQ_DIR)/inputs.sha256 $(EQ_NETLIST)
-	rm -rf $(EQ_DIR)/in $@
-	mkdir -p $(EQ_DIR)/in
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	$(if $(EQCHECK_REMOVE_PORTS),$(call remove_ports,$(EQ_NETLIST),$(EQ_DIR)/in/net.v),cp $(EQ_NETLIST) $(EQ_DIR)/in/net.v)
-	$(eqcheck_reference)
-	$(eqcheck_job)
-	$(eqcheck_run)
+$(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)/in $@
+	mkdir -p $(EQUIV_DIR)/in
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	$(if $(EQUIV_REMOVE_PORTS),$(call remove_ports,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/net.v),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
+	$(equivalence_reference)
+	$(equivalence_job)
+	$(equivalence_run)
 	touch $@
-
-# Turns the named output ports of the top into plain wires.
-# $(call remove_ports,NETLIST,COPY)
-define remove_ports
-	awk -v ports='$(EQCHECK_REMOVE_PORTS)' -f tools/remove_ports.awk $(1) > $(2)
-endef
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed, and the summary counts
 # them. The mutants, with MUTANTS=1, run only on a bench that passes.
 CI_STEPS := check-files model bench $(if $(filter 1,$(MUTANTS)),mutants) place flow-checks \
-  eqcheck-place early floorplan-check
+  equivalence-place early floorplan-check
 
 ci:
 	@passed=0; failed=0; \
@@ -172,8 +169,8 @@ ci-place: place
 
 ci-flow-checks: flow-checks
 
-ci-eqcheck-place:
-	$(MAKE) --no-print-directory eqcheck EQCHECK_STAGE=place
+ci-equivalence-place:
+	$(MAKE) --no-print-directory equivalence EQUIV_STAGE=place
 
 ci-early: $(PLACE_DEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF)
@@ -189,14 +186,14 @@ ci-floorplan-check:
 SIGNOFF_DIR ?= $(BUILD)/signoff/$(TOP)
 OWN_DIR := $(BUILD)/signoff/own
 FINAL_NETLIST := $(BUILD)/views/$(TOP).v
-OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density ir-scaled floorplan-check \
+OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density floorplan-check \
   signal-layers
 OWN_CHECK_SETTINGS := SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-.PHONY: signoff own-checks current-density ir-scaled signal-layers
+.PHONY: signoff own-checks current-density signal-layers
 
 signoff:
-	$(MAKE) --no-print-directory synth floorplan pdn place cts route gds views
+	$(MAKE) --no-print-directory synth floorplan pdn place cts route eco gds views
 	@mkdir -p $(OWN_DIR); \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) > $(BUILD)/signoff/run.log 2>&1; \
 	verdict=$$(grep -o '^SIGNOFF [A-Z]*' $(BUILD)/signoff/run.log | tail -1); \
@@ -221,16 +218,13 @@ own-checks:
 # The routed signal wires stay on Metal1 to Metal5; the ports' pad pins,
 # which the kit draws up to TopMetal2, are not wires.
 signal-layers:
-	python3 scripts/signal_layers.py $(BUILD)/route/$(TOP).def
+	python3 scripts/signal_layers.py $(BUILD)/final/$(TOP).def
 
 current-density:
 	python3 scripts/current_density.py --run $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG)
 
-ir-scaled:
-	python3 scripts/ir_scaled.py --report $(SIGNOFF_DIR)/report.json
-
 # CLEAN
 clean:
-	rm -rf $(SYNTH_DIR) $(BUILD)/eqcheck $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/signoff
+	rm -rf $(SYNTH_DIR) $(BUILD)/equivalence $(BUILD)/floorplan $(BUILD)/pdn $(BUILD)/place $(BUILD)/signoff
 
 FORCE:

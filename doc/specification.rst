@@ -400,6 +400,17 @@ utilization (standard cells at their scan twins' area plus macros, over the
 core): 0.56 mm2 of cells and 2.67 mm2 of macros give 6.10 mm2. The macro
 rows need 2.42 mm of core width, which this core leaves.
 
+Each of the 54 signal pads and 22 supply pads has a 70 x 70 um bond pad on
+the outer edge of its pad cell. We use the open flow platform's
+bondpad_70x70 (its LEF and layout, read where the platform is installed),
+which is the bond pad that the IHP I/O cells are drawn for. Its opening
+abuts the pad cell, so rule Pad.fR, which wants 7 um of exit metal beyond
+the opening, is broken at every pad by the I/O cell's own short exit. The
+sign-off command knows this pairing and does not count those markers. A
+bond pad of our own with the exit metal drawn would have needed its own
+layout and netlist for LVS, and would have moved the opening 7 um off the
+pad cell.
+
 =====  ============================================  ===========  ===============
 Row    Macros, west to east                          Orientation  Pins face
 =====  ============================================  ===========  ===============

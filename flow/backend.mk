@@ -20,7 +20,7 @@ BACKEND_ENV := $(FLOW_ENV) CORNERS='slow fast' ROUTE_THREADS=$(ROUTE_THREADS) \
 # $(call backend_stage,SCRIPT,LOG)
 define backend_stage
 	@mkdir -p $(dir $(2))
-	$(BACKEND_ENV) $(LAYPNR) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(BACKEND_ENV) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 .PHONY: cts route clock-check clean-backend
@@ -48,6 +48,39 @@ $(ROUTE_DEF): $(ROUTE_DIR)/inputs.sha256 $(CTS_DEF)
 
 $(ROUTE_DB) $(ROUTE_NETLIST): $(ROUTE_DEF)
 
+# ECO
+# The last repairs on the routed database, one session a corner, so that
+# each corner's clocks are timed as sign-off times them: slow first for
+# setup, fast last for hold. Each session routes its changes and logs them
+# in changes_CORNER.txt, where no change is a valid outcome.
+ECO_DIR := $(BUILD)/eco
+ECO_DB := $(ECO_DIR)/$(TOP).odb
+ECO_DEF := $(ECO_DIR)/$(TOP).def
+ECO_CORNERS := slow typ fast
+ECO_INPUTS := $(FLOW_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
+
+.PHONY: eco
+
+eco: $(ECO_DEF)
+
+$(ECO_DIR)/inputs.sha256: FORCE
+	$(call input_hash,$@,$(ECO_INPUTS))
+
+$(ECO_DEF): $(ECO_DIR)/inputs.sha256 $(ROUTE_DEF)
+	@mkdir -p $(ECO_DIR)
+	rm -f $@
+	@input=$(ROUTE_DB); \
+	for corner in $(ECO_CORNERS); do \
+	  BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) ROUTE_THREADS=$(ROUTE_THREADS) CORNERS=$$corner \
+	    ECO_INPUT=$$input ECO_OUTPUT=$(ECO_DIR)/$$corner $(LAYOUT_TOOL) -exit flow/eco.tcl \
+	    > $(ECO_DIR)/eco_$$corner.log 2>&1 || { tail -30 $(ECO_DIR)/eco_$$corner.log; exit 1; }; \
+	  grep -E '^eco ' $(ECO_DIR)/eco_$$corner.log | grep -v '^eco [a-z]*:   '; \
+	  input=$(ECO_DIR)/$$corner.odb; \
+	done; \
+	cp $$input $(ECO_DB); cp $${input%.odb}.def $@
+
+$(ECO_DB): $(ECO_DEF)
+
 # CLOCK CHECK
 # Insertion and skew of core_clk after the tree, one session a corner.
 CLOCK_CHECK_DIR := $(CTS_DIR)/clock_check
@@ -63,7 +96,7 @@ $(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(CTS_DEF)
 	rm -f $@
 	@failed=0; \
 	for corner in $(CLOCK_CHECK_CORNERS); do \
-	  BUILD_DIR=$(BUILD) CORNERS=$$corner $(LAYPNR) -exit scripts/clock_check.tcl \
+	  BUILD_DIR=$(BUILD) CORNERS=$$corner $(LAYOUT_TOOL) -exit scripts/clock_check.tcl \
 	    > $(CLOCK_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(clock check|FAIL|PASS)' $(CLOCK_CHECK_DIR)/$$corner.log \
 	    || { tail -10 $(CLOCK_CHECK_DIR)/$$corner.log; failed=1; }; \
@@ -74,4 +107,4 @@ $(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(CTS_DEF)
 clean: clean-backend
 
 clean-backend:
-	rm -rf $(CTS_DIR) $(ROUTE_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR)

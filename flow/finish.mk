@@ -1,8 +1,8 @@
 # FINISHING
-# The routed DEF becomes the GDS that sign-off reads: library layouts
-# merged in, the kit's seal ring, then fill. FINISH_DEF may name the placed
-# DEF to try the steps before a routed database exists.
-FINISH_DEF ?= $(BUILD)/route/$(TOP).def
+# The DEF after the ECO stage becomes the GDS that sign-off reads: library
+# layouts merged in, the kit's seal ring, then fill. FINISH_DEF may name the
+# placed DEF to try the steps before a routed database exists.
+FINISH_DEF ?= $(BUILD)/eco/$(TOP).def
 FINISH_DIR := $(BUILD)/gds
 FINAL_DIR := $(BUILD)/final
 FINAL_GDS := $(FINAL_DIR)/$(TOP).gds
@@ -16,11 +16,11 @@ KIT_RULES := $(KLAYOUT_TECH)/python/sg13g2_pycell_lib/sg13g2_tech_mod.json
 KIT_LAYER_MAP := $(KLAYOUT_TECH)/tech/sg13g2.map
 
 GDS_LEFS := $(LEF_TECH) $(KIT)/sg13g2_stdcell/lef/sg13g2_stdcell.lef $(KIT)/sg13g2_io/lef/sg13g2_io.lef \
-  flow/bondpad_70x70.lef $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
-GDS_LIBRARIES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds \
+  $(BOND_PAD_LEF) $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/lef/$(macro).lef)
+GDS_LIBRARIES := $(KIT)/sg13g2_stdcell/gds/sg13g2_stdcell.gds $(KIT)/sg13g2_io/gds/sg13g2_io.gds $(BOND_PAD_GDS) \
   $(foreach macro,$(SRAM_MACROS),$(KIT)/sg13g2_sram/gds/$(macro).gds)
 
-.PHONY: gds tm2-spacing tm2-spacing-test drc-trial clean-finish
+.PHONY: gds tm2-spacing tm2-spacing-test clean-finish
 
 gds: $(FINAL_GDS) $(FINAL_DEF)
 
@@ -34,11 +34,11 @@ $(SEALRING_GDS): $(FINISH_DIR)/sealring.sha256 $(FINISH_DEF)
 
 # MERGE
 $(FINISH_DIR)/merge.sha256: FORCE $(FINISH_DEF)
-	$(call input_hash,$@,$(FINISH_DEF) flow/gds.py flow/finish.mk $(GDS_LEFS) $(GDS_LIBRARIES) $(KIT_RULES) $(KIT_LAYER_MAP))
+	$(call input_hash,$@,$(FINISH_DEF) flow/gds.py flow/finish.mk $(GDS_LEFS) $(GDS_LIBRARIES) $(KIT_LAYER_MAP))
 
 $(MERGED_GDS): $(FINISH_DIR)/merge.sha256 $(FINISH_DEF) $(SEALRING_GDS)
 	$(KLAYOUT_PYTHON) flow/gds.py --def $(FINISH_DEF) $(addprefix --lef ,$(GDS_LEFS)) \
-	  $(addprefix --gds ,$(GDS_LIBRARIES)) --map $(KIT_LAYER_MAP) --rules $(KIT_RULES) \
+	  $(addprefix --gds ,$(GDS_LIBRARIES)) --map $(KIT_LAYER_MAP) \
 	  --sealring $(SEALRING_GDS) --out $@ > $(FINISH_DIR)/gds.log 2>&1 \
 	  || { grep -v '^Warning: No mapping' $(FINISH_DIR)/gds.log | tail -20; exit 1; }
 	@grep '^gds:' $(FINISH_DIR)/gds.log
@@ -79,18 +79,5 @@ tm2-spacing-test: $(FINAL_GDS)
 	  if [ $$status -eq 1 ]; then echo "tm2-spacing-test: the check failed on the moved line, as it must"; \
 	  else echo "tm2-spacing-test: FAIL, the check gave $$status on the moved line"; exit 1; fi
 
-# DRC TRIAL
-# The kit's deck outside sign-off, to find faults early. DRC_OPTIONS go to
-# the kit's runner. The density rules run on one core for over an hour on
-# this die, so they are left out here; add --density_only to run them
-# alone. Markers wholly inside the kit's SRAMs are listed apart, as
-# sign-off reads the SRAMs as black boxes.
-DRC_OPTIONS ?= --disable_extra_rules --no_density
-DRC_LIBRARY_CELLS := RM_IHPSG13_*
-
-drc-trial: $(FINAL_GDS)
-	$(KLAYOUT_PYTHON) scripts/drc_trial.py $(FINAL_GDS) --top $(TOP) --run-dir $(BUILD)/drc_trial \
-	  --threads $(THREADS) --library-cells '$(DRC_LIBRARY_CELLS)' $(DRC_OPTIONS)
-
 clean-finish:
-	rm -rf $(FINISH_DIR) $(FINAL_DIR) $(BUILD)/drc_trial
+	rm -rf $(FINISH_DIR) $(FINAL_DIR)

@@ -9,7 +9,7 @@ FLOORPLAN_DB := $(FLOORPLAN_DIR)/$(TOP).odb
 PDN_DB := $(PDN_DIR)/$(TOP).odb
 PLACE_DB := $(PLACE_DIR)/$(TOP).odb
 
-FLOW_SETUP := flow/setup.tcl flow/bondpad_70x70.lef tools/tools.mk
+FLOW_SETUP := flow/setup.tcl $(BOND_PAD_LEF) tools/tools.mk
 FLOORPLAN_INPUTS := $(FLOW_SETUP) flow/flow.mk flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
   flow/scan_swap.tcl $(SYNTH_NETLIST)
 PDN_INPUTS := $(FLOW_SETUP) flow/pdn.tcl
@@ -28,7 +28,7 @@ FLOW_ENV := CORE_SIDE=$(CORE_SIDE) BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) NET
 # $(call flow_stage,SCRIPT,LOG)
 define flow_stage
 	@mkdir -p $(dir $(2))
-	$(FLOW_ENV) $(LAYPNR) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
+	$(FLOW_ENV) $(LAYOUT_TOOL) -exit $(1) > $(2) 2>&1 || { tail -30 $(2); exit 1; }
 endef
 
 .PHONY: floorplan pdn place layout-picture floorplan-check
@@ -68,7 +68,7 @@ LAYOUT_PICTURE := $(PLACE_DIR)/$(TOP).png
 
 layout-picture: $(LAYOUT_PICTURE)
 
-$(LAYOUT_PICTURE): $(PLACE_DEF) scripts/layout_picture.tcl flow/bondpad_70x70.lef
+$(LAYOUT_PICTURE): $(PLACE_DEF) scripts/layout_picture.tcl $(BOND_PAD_LEF)
 	DEF=$(PLACE_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
 	  scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 

@@ -1,5 +1,4 @@
 import argparse
-import json
 import os
 import re
 import sys
@@ -12,24 +11,13 @@ parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--lef", action="append", default=[], required=True)
 parser.add_argument("--gds", action="append", default=[], help="library layouts, searched in order")
 parser.add_argument("--map", required=True, help="the kit's LEF/DEF layer map")
-parser.add_argument("--rules", required=True, help="the kit's rule values (JSON)")
 parser.add_argument("--sealring", help="layout whose top cell goes into the design's top cell")
-parser.add_argument("--bond-pad", default="bondpad_70x70")
 parser.add_argument("--out", required=True)
 args = parser.parse_args()
 start = time.time()
 
 # LAYERS
-# GDS numbers of the kit, by layer name.
-LAYERS = {
-    "Metal2": (10, 0), "Metal3": (30, 0), "Metal4": (50, 0), "Metal5": (67, 0),
-    "TopMetal1": (126, 0), "TopMetal2": (134, 0),
-    "Via2": (29, 0), "Via3": (49, 0), "Via4": (66, 0), "TopVia1": (125, 0), "TopVia2": (133, 0),
-    "Passiv": (9, 0), "dfpad": (41, 0), "prBoundary": (189, 0),
-}
-
-with open(args.rules) as file:
-    rules = json.load(file)["drc_rules"]
+PR_BOUNDARY = (189, 0)
 
 # READ DEF
 options = db.LoadLayoutOptions()
@@ -90,64 +78,6 @@ for name in sorted(masters):
             break
 
 
-# BOND PAD
-# The kit ships no bond pad cell, so it is drawn here on the LEF outline.
-# The pad opening (dfpad and Passiv) stops short of the edge that abuts the
-# pad cell by the exit length of rule Pad.fR, so the pad's own metal forms
-# the exit. The via arrays lie in that strip only, as no TopVia2 may lie
-# under the opening (Pad.kR). The edge that faces the pad cell is the top
-# edge (y = height), as the pad is placed in the pad cell's orientation.
-def via_array(cell, layer, box, size, space):
-    pitch = size + space
-    columns = int((box.width() - size) // pitch) + 1
-    rows = int((box.height() - size) // pitch) + 1
-    x0 = box.left + (box.width() - (columns - 1) * pitch - size) / 2
-    y0 = box.bottom + (box.height() - (rows - 1) * pitch - size) / 2
-    shapes = cell.shapes(layout.layer(*LAYERS[layer]))
-    for column in range(columns):
-        for row in range(rows):
-            x = x0 + column * pitch
-            y = y0 + row * pitch
-            shapes.insert(db.DBox(x, y, x + size, y + size))
-
-
-def lef_size(name):
-    pattern = re.compile(rf"^MACRO {re.escape(name)}\s*$.*?^\s*SIZE ([\d.]+) BY ([\d.]+)", re.M | re.S)
-    for path in args.lef:
-        with open(path) as file:
-            found = pattern.search(file.read())
-        if found:
-            return float(found[1]), float(found[2])
-    sys.exit(f"gds: no LEF gives the size of {name}")
-
-
-def draw_bond_pad(cell):
-    cell.clear()
-    width, height = lef_size(cell.name)
-    plate = db.DBox(0, 0, width, height)
-    exit_length = rules["Pad_fR"]
-    opening = db.DBox(0, 0, width, height - exit_length)
-    passivation = opening.enlarged(-rules["Pas_c"], -rules["Pas_c"])
-    for metal in ("Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"):
-        cell.shapes(layout.layer(*LAYERS[metal])).insert(plate)
-    cell.shapes(layout.layer(*LAYERS["dfpad"])).insert(opening)
-    cell.shapes(layout.layer(*LAYERS["Passiv"])).insert(passivation)
-
-    # Cuts keep twice their own spacing, clear of the array rules, and one
-    # micron inside the strip on every side.
-    strip = db.DBox(1.0, height - exit_length + 1.0, width - 1.0, height - 1.0)
-    for via, size, space in (("Via2", rules["Vn_a"], 2 * rules["Vn_b1"]),
-                             ("Via3", rules["Vn_a"], 2 * rules["Vn_b1"]),
-                             ("Via4", rules["Vn_a"], 2 * rules["Vn_b1"]),
-                             ("TopVia1", rules["TV1_a"], 2 * rules["TV1_b"]),
-                             ("TopVia2", rules["TV2_a"], 2 * rules["TV2_b"])):
-        via_array(cell, via, strip, size, space)
-
-
-if args.bond_pad in masters and args.bond_pad not in merged:
-    draw_bond_pad(layout.cell(args.bond_pad))
-    merged[args.bond_pad] = "drawn"
-
 missing = sorted(masters - set(merged))
 if missing:
     sys.exit(f"gds: no layout for {len(missing)} masters: {' '.join(missing[:10])}")
@@ -170,7 +100,7 @@ for shape in top.shapes(layout.layer(189, 4)).each():
     die = shape.bbox()
 if die is None:
     sys.exit("gds: the DEF has no DIEAREA")
-top.shapes(layout.layer(*LAYERS["prBoundary"])).insert(die)
+top.shapes(layout.layer(*PR_BOUNDARY)).insert(die)
 
 # WRITE
 for cell in [cell for cell in layout.each_cell() if cell.is_top() and cell.cell_index() != top.cell_index()]:

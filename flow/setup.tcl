@@ -31,7 +31,7 @@ set lef_files [list \
   $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef \
   $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef \
   $kit_dir/sg13g2_io/lef/sg13g2_io.lef \
-  $flow_dir/bondpad_70x70.lef]
+  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef]
 foreach cell $sram_cells {
   lappend lef_files $kit_dir/sg13g2_sram/lef/$cell.lef
 }

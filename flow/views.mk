@@ -9,9 +9,8 @@ VIEWS_GDS ?= $(BUILD)/final/$(TOP).gds
 VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Each corner is extracted with the kit's rules of its own RC corner.
-RC_RULES_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx
-rc_rules = $(RC_RULES_DIR)/ihp-sg13g2.$(if $(filter slow_%,$(1)),max,$(if $(filter fast_%,$(1)),min,nom)).magic.rules
+# Every corner is extracted with the kit's pattern rules, as in sign-off.
+RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
@@ -30,7 +29,7 @@ $(VIEWS_WORK)/inputs.sha256: FORCE
 define view_step
 	@mkdir -p $(VIEWS_WORK)
 	BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) VIEW_DEF=$(VIEWS_DEF) VIEW_STEP=$(1) VIEW_OUT=$(2) $(4) \
-	  $(LAYPNR) -exit flow/views.tcl > $(3) 2>&1 || { tail -30 $(3); exit 1; }
+	  $(LAYOUT_TOOL) -exit flow/views.tcl > $(3) 2>&1 || { tail -30 $(3); exit 1; }
 endef
 
 $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
@@ -53,7 +52,7 @@ $(VIEW_MODEL_SDC): $(SDC_FUNC)
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF) $(VIEW_MODEL_SDC)
 	$(call view_step,timing,$(VIEWS_DIR)/$(TOP)_$*,$(VIEWS_WORK)/timing_$*.log,\
-	  CORNERS=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_RC_RULES=$(call rc_rules,$*))
+	  CORNERS=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_RC_RULES=$(RC_RULES))
 
 clean: clean-views
 

@@ -162,7 +162,7 @@ def main():
 
     lefs = [os.path.join(kit, "sg13g2_stdcell", "lef", "sg13g2_stdcell.lef"),
             os.path.join(kit, "sg13g2_io", "lef", "sg13g2_io.lef"),
-            os.path.join(root, "flow", "bondpad_70x70.lef")]
+            os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "ihp-sg13g2", "lef", "bondpad_70x70.lef")]
     lefs += [os.path.join(kit, "sg13g2_sram", "lef", f"{cell}.lef") for cell in (
         "RM_IHPSG13_2P_1024x32_c2_bm_bist", "RM_IHPSG13_1P_1024x64_c2_bm_bist",
         "RM_IHPSG13_1P_1024x32_c2_bm_bist")]

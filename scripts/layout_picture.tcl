@@ -1,12 +1,11 @@
 
 set kit_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set flow_dir [file join [file dirname [file normalize [info script]]] .. flow]
 
 # VIEWS
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit_dir/sg13g2_io/lef/sg13g2_io.lef
-read_lef $flow_dir/bondpad_70x70.lef
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 foreach cell {
   RM_IHPSG13_2P_1024x32_c2_bm_bist
   RM_IHPSG13_1P_1024x64_c2_bm_bist

@@ -7,12 +7,13 @@ def = "build/final/epu_chip.def"
 gds = "build/final/epu_chip.gds"
 
 # The layout is made from the kit's own views; the flow's platform copies
-# lack the TopMetal via rules that the power grid uses.
+# lack the TopMetal via rules that the power grid uses. The bond pad is the
+# open flow platform's, read where it is installed.
 [platform]
 lef = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_tech.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/sg13g2_stdcell.lef",
        "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lef/sg13g2_io.lef",
-       "flow/bondpad_70x70.lef"]
+       "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
 
 [[macro]]
 name = "RM_IHPSG13_2P_1024x32_c2_bm_bist"
