@@ -19,6 +19,106 @@ Board
 - test_mode and scan_en must be tied low in the application. scan_in may be
   left to a pull-down.
 
+Pad order
+---------
+
+Every pad is listed in ``pad_order.rst`` with its number, side, position,
+signal or supply, pad cell and bond pad centre, counter-clockwise from the
+south-west corner. The table is generated from the placed database by
+``scripts/pad_order.tcl`` (``make pad-order``) and is never edited by hand,
+so the bonding diagram should be drawn from it.
+
+Pad ring
+--------
+
+The ring holds the 76 pad cells, four sg13g2_Corner cells (180 x 180 um)
+and 255 I/O fillers. Each side's row runs 2,619 um between its corners
+(3,259 um less 140 um of seal ring and bond pad room and 180 um of corner
+at each end), and the fillers close every gap in the row. The counts
+are those of the placed DEF and the widths those of ``sg13g2_io.lef``:
+
+==================  ==========  =====
+Filler              Width (um)  Count
+==================  ==========  =====
+sg13g2_Filler10000  50          49
+sg13g2_Filler4000   20          67
+sg13g2_Filler2000   10          32
+sg13g2_Filler1000   5           25
+sg13g2_Filler400    2           79
+sg13g2_Filler200    1           3
+==================  ==========  =====
+
+Every pad cell, the supply pads included, has a bondpad_70x70 at its outer
+edge, centred on the 80 um pad and 105 um in from the die edge. A bond
+pad is on the net of its pad cell, so the supply bond pads belong to VDD,
+VSS, IOVDD and IOVSS.
+
+I/O supply
+~~~~~~~~~~
+
+The I/O supply enters at five sg13g2_IOPadIOVdd and five sg13g2_IOPadIOVss
+pads:
+
+- one of each on the south, north and west sides, and two of each on the
+  east side, which carries 18 of the 25 outputs (echo_clk, echo_valid and
+  echo_data)
+- side by side on the south and east sides
+- apart on the north side (IOVDD at the west end, IOVSS in the middle) and
+  on the west side (IOVDD at the south end, IOVSS at the north end)
+
+No wire is drawn for IOVDD or IOVSS. Every pad cell, filler and corner
+carries iovdd and iovss buses on Metal3 to TopMetal2 across its whole
+width, and vdd and vss buses on Metal3 to TopMetal1 in the band nearest
+the core. The abutting cells therefore close four rings round the die, which
+the flow joins to the nets with ``connect_by_abutment`` (``flow/pads.tcl``).
+
+Core supply
+~~~~~~~~~~~
+
+The core supply enters at six sg13g2_IOPadVdd and six sg13g2_IOPadVss
+pads, placed as six VDD and VSS pairs side by side (P1 to P6 in
+``pad_order.rst``): two pairs on the south side, one on the east, two on
+the north and one on the west.
+
+The core has two rings (``flow/pdn.tcl``), VSS inside 6 um from the core
+and VDD outside it, each 20 um wide and 6 um apart. They run on TopMetal2
+along the south and north sides and on TopMetal1 along the west and east
+sides. A supply pad reaches the core side only on TopMetal2 (vdd) and
+TopMetal1 (vss), so ``flow/pdn.tcl`` draws the links to the rings:
+
+- A VDD link is TopMetal2, 65 um wide like the TopMetal2 vdd shape of the
+  pad. On the south and north it lands on the ring directly, and on the
+  west and east it drops to the TopMetal1 ring through TopVia2 arrays.
+- A VSS link on the south or north is TopMetal1 and passes under the
+  TopMetal2 VDD ring to reach the VSS ring through TopVia2 arrays.
+- A VSS link on the west or east is a TopMetal1 stub at the pad and a
+  TopMetal2 bridge over the TopMetal1 VDD ring onto the VSS ring.
+- VSS links are narrowed to keep clear of the VDD straps that run out to
+  the VDD ring, by 2 um on TopMetal1 and 5 um on TopMetal2, so their
+  widths differ from pad to pad.
+
+Each link feeds its ring at one point on TopMetal2, and the static drop
+analysis takes these twelve points as its sources (``[power.sources]`` in
+``signoff/epu_chip.toml``). The widths are those of the links in the
+placed DEF's special nets, measured along the pad edge:
+
+====  ================  =====  ================  ==========  ====================
+Pair  Pad               Side   Link              Width (um)  Feed point x, y (um)
+====  ================  =====  ================  ==========  ====================
+P1    u_pad_vdd_south0  south  TopMetal2         65.00       990.000, 351.120
+P1    u_pad_vss_south0  south  TopMetal1         57.38       1138.310, 377.120
+P2    u_pad_vdd_south1  south  TopMetal2         65.00       2126.000, 351.120
+P2    u_pad_vss_south1  south  TopMetal1         51.22       2258.610, 377.120
+P3    u_pad_vdd_east0   east   TopMetal2         65.00       2903.760, 1564.000
+P3    u_pad_vss_east0   east   TopMetal2 bridge  46.50       2877.760, 1682.750
+P4    u_pad_vss_north1  north  TopMetal1         42.98       2213.510, 2881.240
+P4    u_pad_vdd_north1  north  TopMetal2         65.00       2008.000, 2907.240
+P5    u_pad_vss_north0  north  TopMetal1         66.98       1241.510, 2881.240
+P5    u_pad_vdd_north0  north  TopMetal2         65.00       1048.000, 2907.240
+P6    u_pad_vss_west0   west   TopMetal2 bridge  40.28       377.120, 1758.860
+P6    u_pad_vdd_west0   west   TopMetal2         65.00       351.120, 1622.000
+====  ================  =====  ================  ==========  ====================
+
 Start-up
 --------
 
