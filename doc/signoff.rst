@@ -46,9 +46,9 @@ Setup, func mode        WNS >= 0 at 10 ns   ``slack``               not run yet
 Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               not run yet
 Hold, both modes        >= 0, slow and      ``slack``               not run yet
                         fast corners
-Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 5.07 mV, VSS 5.39 mV        B
-                        1.25 x the load     and ``ir_scaled.py``    (0.42%, 0.45%) at 1.25 x
-Current density         70% of the DC       ``current_density.py``  31.8% of DC (VSS Metal1 rail)   B
+Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.04 mV, VSS 7.06 mV        E
+                        1.25 x the load     and ``ir_scaled.py``    (0.50%, 0.59%) at 1.25 x
+Current density         70% of the DC       ``current_density.py``  45.6% of DC (VSS Metal1 rail)   E
                         limit at 1.25 x
 core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     not run yet
                         the pad
@@ -101,6 +101,11 @@ D
   ``make views`` wrote from it. The grid checks read run A there, and
   clock-check and tm2-spacing failed, since neither the clock tree stage
   nor the GDS existed in that commit.
+E
+  The last recorded run on commit e1a0d56's layout, a whole ``signoff
+  run``. Its power and ir checks passed. The run was stopped in the drc
+  check's density rules, before it wrote ``report.json``, so its figures
+  are read from the check folders ``power``, ``ir`` and ``bench``.
 
 Sign-off command
 ----------------
@@ -120,9 +125,6 @@ timing      corners, parasitics, slack, clocks, electrical, sdc,
             constrained, exceptions
 project     lock, rebuilt, levels, goals, faults, record
 ==========  ==========================================================
-
-The static drop limit is tightened to 1.6% in the locked limits, which is
-the 2% target divided by 1.25, because static drop scales with current.
 
 Own checks
 ----------
@@ -187,24 +189,8 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-Worst element of each layer in run B, as a share of the DC limit at 1.25
-times the load:
-
-==========  ==========  =====================================================
-Layer       Worst       Where
-==========  ==========  =====================================================
-Metal1      31.8%       VSS rail at (1365, 1633), 0.44 um wide
-Via1-Via4   7.0%        VSS stack at (1353, 1633), 5 cuts each
-Metal5      11.2%       VDD strap over a macro at (1873, 2693), 2 um
-TopVia1     18.6%       VSS at (565, 1742), 2 cuts
-TopMetal1   13.6%       VDD west ring beside its feed point, 4.1 um strip
-TopVia2     1.7%        VSS TopMetal1 strap onto a TopMetal2 strap, 5 cuts
-TopMetal2   13.1%       VSS east pad link beside its feed point, 4.5 um strip
-Pad metal   under 0.1%  bond pads and pad-ring pins
-==========  ==========  =====================================================
-
-No element was over its limit. The Metal1 rails lead because each rail
-carries its row of cells to the next via stack.
+The worst element of each layer in the last run is given in the next
+section.
 
 Scaled static drop
 ~~~~~~~~~~~~~~~~~~
@@ -217,6 +203,137 @@ drop, or when the worst rail differs from ir_drop_mv. We saw it fail on
 copies of run B's report without ir_drop_mv, without the ir check, without
 the VSS item, with the VSS item unread, and with VDD raised to 21 mV
 (26.25 mV scaled).
+
+IR drop and current density at the peak workload
+------------------------------------------------
+
+The power and ir checks load the grid with the chip's power over one pass
+of the workload bench, the busiest stretch of a measurement. Every figure
+in this section comes from run E, the last recorded run on commit
+e1a0d56's layout, at the typical corner (typ_1p20V_25C) in func mode.
+
+Power window
+~~~~~~~~~~~~
+
+The window is set by the bench run ``test=workload``, which prints it as
+FIGURE power_from_ns and FIGURE power_to_ns in ``bench/run.test=workload.log``.
+``[power]`` in ``signoff/epu_chip.toml`` names both figures.
+
+========  ============  =========================================
+Bound     Time          Note
+========  ============  =========================================
+From      4,776,537 ns  last accumulated sample of a measurement
+To        4,941,735 ns  its record
+Length    165,198 ns    16,520 core_clk cycles
+========  ============  =========================================
+
+Power
+~~~~~
+
+A whole run gives these figures in ``report.json`` as power_mw,
+macro_power_mw and pad_power_mw. Run E has no report, so we summed
+``power/instances.tsv`` by master: the SRAMs (``RM_IHPSG13_*``), the pad
+ring (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) and the
+standard cells. The same sums on run B's folder give exactly the figures
+of its report.
+
+================  ==========  ===================================
+Part              Power (mW)  Rail
+================  ==========  ===================================
+Standard cells    32.19       VDD and VSS
+SRAMs, 12         41.71       VDD and VSS
+Core load         73.90       VDD and VSS, as the ir check loads each
+Pads              12.40       pads' own, left out of the ir check
+Total             86.29       power_mw
+================  ==========  ===================================
+
+The core load agrees with the total power of 7.39e-02 W that the ir check
+logs for each net (``ir/VDD.log``, ``ir/VSS.log``), which is 61.6 mA at
+1.2 V. The SRAMs divide as follows:
+
+=========================================  ==========  ==========
+SRAMs                                      Macro       Power (mW)
+=========================================  ==========  ==========
+FFT banks ``u_fft.u_bank0`` to ``bank3``   1P_1024x64  36.57
+Twiddle table ``u_tables.u_twid``          1P_1024x32  3.91
+Curve, map and window tables               1P_1024x32  1.03
+Accumulators ``u_acc.u_acc0`` to ``acc3``  2P_1024x32  0.21
+=========================================  ==========  ==========
+
+The kit ships every SRAM's Liberty at the slow, typical and fast corners,
+each with its power tables, so the SRAM figures rest on the kit's typical
+view as the cells' do and are not estimates. Note that the activity comes
+from a run without cell delays, so glitch power is left out.
+
+Two pads take 12.37 mW of the pads' 12.40 mW, 6.18 mW each. One is
+echo_clk. The other is scan_out[0], because chain 0 ends on
+``u_clk_rst.div_phase``, which toggles at the echo_clk rate in the
+function and drives the 10 pF board load through its pad.
+
+Static drop
+~~~~~~~~~~~
+
+The ir check solves each net with ideal supplies at the six feed points of
+``[power.sources]``, under the core load above. IOVDD and IOVSS are not
+analysed, since they feed no logic cell or macro. Static drop is linear in
+the load, so the drop at 1.25 times the load is the check's figure times
+1.25. The locked limit ir_drop_pct of 1.6% (19.2 mV) at the workload's
+load in ``signoff/epu_chip.limits.toml`` is therefore the specification's
+limit of 2% of 1.2 V (24 mV) at 1.25 times the load.
+
+=====  ================  =================  =====  ===================================
+Rail   Drop at 1 x       Drop at 1.25 x     Limit  Worst pin
+=====  ================  =================  =====  ===================================
+VDD    4.83 mV (0.40%)   6.04 mV (0.50%)    2%     ``FILLER_485_2211`` (1456.3, 2226.4)
+VSS    5.64 mV (0.47%)   7.06 mV (0.59%)    2%     ``clk_delay_143`` (1391.2, 1632.7)
+=====  ================  =================  =====  ===================================
+
+The drop at 1 x is the ir check's worst case in ``ir/VDD.log`` and
+``ir/VSS.log``. ``scripts/ir_picture.py`` prints it with the worst pin and
+the figure at 1.25 x from ``ir/NET.voltage.csv``::
+
+   python3 scripts/ir_picture.py RUN/ir/VDD.voltage.csv runs/ir_vdd.png
+   python3 scripts/ir_picture.py RUN/ir/VSS.voltage.csv build/ir_vss.png --net VSS --supply 0
+
+.. figure:: ../runs/ir_vdd.png
+
+   VDD drop of run E at the workload's load. Each pixel (9.5 um) shows its
+   worst pin, grey holds no pin and the cross marks the worst pin. The
+   blank rectangles are the SRAMs.
+
+The VDD drop is largest in the northern logic band and reaches 2.17 mV in
+the southern one. The worst VSS pin lies in the clock root at the
+centre of the die, where the buf_16 drivers ``clk_branch_pass``,
+``clk_branch_acc``, ``clk_divider`` and ``clk_trunk_6`` share a row.
+
+Current density at 1.25 times the load
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We ran the own check as ``make current-density`` does, on run E's folder::
+
+   python3 scripts/current_density.py --run RUN --config signoff/epu_chip.toml \
+     > build/signoff/own/current-density.log
+
+It passed with no element over 70% of the DC limit at 1.25 times the load.
+The table gives the worst element of each layer, as a share of the DC
+limit.
+
+==============  ==========  ==========  ==================================================
+Layer           VDD         VSS         Worst element
+==============  ==========  ==========  ==================================================
+Metal1          29.3%       45.6%       VSS rail at (1361 to 1365, 1633), 0.44 um wide
+Via1 to Via4    6.4%        10.0%       VSS stack at (1353, 1633), 5 cuts each
+Metal5          14.8%       10.1%       VDD strap over a macro at (1873 to 1894, 2693), 2 um
+TopVia1         21.8%       23.9%       VSS at (565, 1742), 2 cuts
+TopMetal1       17.1%       7.7%        VDD west ring beside its feed point, 4.1 um strip
+TopVia2         2.1%        2.1%        VDD at (1992, 2907) beside its feed point, 10 cuts
+TopMetal2       2.9%        9.0%        VSS north pad link beside its feed point, 4.7 um strip
+Pad metal       under 0.1%  under 0.1%  bond pads and pad-ring pins, Metal3 to TopMetal2
+==============  ==========  ==========  ==================================================
+
+The Metal1 rails lead because each rail carries its row of cells to the
+next via stack. The worst one is the VSS rail of the clock root, beside
+the worst VSS pin above. The same rail was worst in run B, at 31.8%.
 
 Hand-off views
 --------------
