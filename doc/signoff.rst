@@ -21,7 +21,6 @@ Command                    What it does
                            ``build/signoff/own/CHECK.log``
 ``make views``             the hand-off views in ``build/views``
 ``make current-density``   current density of the last sign-off run
-``make ir-scaled``         scaled static drop of the last sign-off run
 =========================  ==================================================
 
 ``make signoff`` fails unless the command's verdict is SIGNOFF PASS or
@@ -47,7 +46,7 @@ Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               not run yet
 Hold, both modes        >= 0, slow and      ``slack``               not run yet
                         fast corners
 Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.04 mV, VSS 7.06 mV        E
-                        1.25 x the load     and ``ir_scaled.py``    (0.50%, 0.59%) at 1.25 x
+                        1.25 x the load                             (0.50%, 0.59%) at 1.25 x
 Current density         70% of the DC       ``current_density.py``  45.6% of DC (VSS Metal1 rail)   E
                         limit at 1.25 x
 core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     not run yet
@@ -139,7 +138,6 @@ Target               Script                          Reads
 ``clock-check``      ``scripts/clock_check.tcl``     clock tree database, each corner
 ``tm2-spacing``      ``scripts/tm2_spacing.py``      final GDS
 ``current-density``  ``scripts/current_density.py``  sign-off run's ir folder and DEF
-``ir-scaled``        ``scripts/ir_scaled.py``        sign-off run's report.json
 ``floorplan-check``  ``scripts/check_floorplan.py``  placed DEF and floorplan outline
 ===================  ==============================  ==================================
 
@@ -191,18 +189,6 @@ wrong header fails the check. We saw it fail on these inputs:
 
 The worst element of each layer in the last run is given in the next
 section.
-
-Scaled static drop
-~~~~~~~~~~~~~~~~~~
-
-``ir_scaled.py`` reads each rail's drop from the ir check's items in
-``report.json`` (such as "0.33825 % (at most 1.6), 4.06 mV at ..."), scales it
-by 1.25 and holds it to 24 mV. It fails when the ir check or the figures
-ir_drop_pct and ir_drop_mv are missing, when a rail (VDD, VSS) has no
-drop, or when the worst rail differs from ir_drop_mv. We saw it fail on
-copies of run B's report without ir_drop_mv, without the ir check, without
-the VSS item, with the VSS item unread, and with VDD raised to 21 mV
-(26.25 mV scaled).
 
 IR drop and current density at the peak workload
 ------------------------------------------------
@@ -364,19 +350,6 @@ fault), so the model is tighter there than sign-off. The written SDC
 drops the comments, and the reasons for each exception stay in
 ``constraints/``.
 
-So far the views were made from layouts A and B, by ``make views
-VIEWS_DEF=...`` without the GDS copy, since there is no final layout yet.
-Note that the netlist of layout B has the 157 names of run B as both an
-instance and a net, which Verilog does not allow. The clock tree stage
-must give its buffers names of their own before the views are handed off.
-
-Not done yet
-------------
-
-- No whole sign-off run and no ``make signoff`` to the end: the routing
-  and GDS stages are not committed yet, so the rule stops at the first
-  missing stage.
-- Timing, insertion delay, skew and TM2 spacing have no figure on a routed
-  layout with a clock tree.
-- The grid figures rest on trial layouts, B with renamed instances. They
-  must be taken again from the first whole run.
+The own checks of the second whole run read the views of its final
+layout (``runs/signoff_second.rst``). In run E's layout no name is both an
+instance and a net, so the renaming of run B is no longer needed.
