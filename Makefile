@@ -190,7 +190,7 @@ OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density fl
   signal-layers
 OWN_CHECK_SETTINGS := SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-.PHONY: signoff own-checks current-density signal-layers
+.PHONY: signoff own-checks current-density signal-layers ir-picture
 
 signoff:
 	$(MAKE) --no-print-directory synth floorplan pdn place cts route eco gds views
@@ -222,6 +222,10 @@ signal-layers:
 
 current-density:
 	python3 scripts/current_density.py --run $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG)
+
+# The picture of the VDD drop in runs/ comes from the last sign-off run.
+ir-picture:
+	python3 scripts/ir_picture.py $(SIGNOFF_DIR)/ir/VDD.voltage.csv runs/ir_vdd.png
 
 # CLEAN
 clean:

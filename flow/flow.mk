@@ -72,6 +72,16 @@ $(LAYOUT_PICTURE): $(PLACE_DEF) scripts/layout_picture.tcl $(BOND_PAD_LEF)
 	DEF=$(PLACE_DEF) PICTURE=$@ QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
 	  scripts/layout_picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || { tail -20 $(PLACE_DIR)/picture.log; exit 1; }
 
+# PAD ORDER
+# doc/pad_order.rst is generated from the placed database.
+PAD_ORDER := doc/pad_order.rst
+
+.PHONY: pad-order
+
+pad-order: $(PLACE_DEF) scripts/pad_order.tcl $(BOND_PAD_LEF)
+	DEF=$(PLACE_DEF) PAD_ORDER=$(PAD_ORDER) $(LAYOUT_TOOL) -no_init -exit scripts/pad_order.tcl \
+	  > $(PLACE_DIR)/pad_order.log 2>&1; status=$$?; grep '^pad order' $(PLACE_DIR)/pad_order.log; exit $$status
+
 # FLOORPLAN CHECK
 define floorplan_check_command
 	python3 scripts/check_floorplan.py --def $(PLACE_DEF) --outline $(FLOORPLAN_DIR)/outline.txt \
