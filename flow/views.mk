@@ -12,7 +12,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 # Every corner is extracted with the kit's pattern rules, as in sign-off.
 RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
-VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v \
+VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
 VIEW_INPUTS := $(VIEWS_DEF) $(FLOW_SETUP) flow/views.tcl flow/views.mk $(SDC_FUNC) $(SDC_SHIFT)
@@ -36,7 +36,7 @@ $(VIEWS_DIR)/$(TOP).gds: $(VIEWS_GDS)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v &: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF)
+$(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v &: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF)
 	$(call view_step,abstract,$(VIEWS_DIR)/$(TOP),$(VIEWS_WORK)/abstract.log,CORNERS=slow)
 
 $(VIEWS_DIR)/$(TOP).%.sdc: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF)

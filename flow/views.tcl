@@ -14,6 +14,7 @@ read_def $::env(VIEW_DEF)
 if {$step eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $out.lef
   write_verilog $out.v
+  write_verilog -include_pwr_gnd $out.pg.v
   exit
 }
 
