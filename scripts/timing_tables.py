@@ -186,7 +186,8 @@ def main():
         f"These figures come from the hand-off views of the layout ``{args.layout}`` at",
         f"commit {commit}: the netlist ``{Path(first['netlist'][0]).name}``, each corner's SPEF and each mode's SDC.",
         "Every mode and corner is timed in a session of its own, with only that corner's",
-        "libraries loaded and the clocks propagated.",
+        "libraries loaded and the clocks propagated. Sign-off extracts and times the",
+        "layout itself, and its figures are the ones that bind.",
         "",
     ]
     if args.layout != FINAL_LAYOUT:
