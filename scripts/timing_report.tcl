@@ -85,7 +85,8 @@ foreach edge {early late} factor {0.95 1.05} {
 
 # ANNOTATION
 # Drivers without a load (unused SRAM outputs, the bond pads of the supply
-# pads) have no wire, so only loaded nets count.
+# pads) have no wire, so only loaded nets count. An input port always
+# drives its pad and counts as loaded.
 set unannotated_max 0
 if {[info exists ::env(TIMING_UNANNOTATED_MAX)]} {
   set unannotated_max $::env(TIMING_UNANNOTATED_MAX)
@@ -106,9 +107,6 @@ foreach line [split $annotation \n] {
   }
   incr listed
   set pin [get_pins -quiet $name]
-  if {$pin eq ""} {
-    set pin [get_ports -quiet $name]
-  }
   set net [expr {$pin eq "" ? "" : [get_nets -quiet -of_objects $pin]}]
   if {$net ne "" && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
     incr loadless
