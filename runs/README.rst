@@ -19,6 +19,7 @@ sign-off 1                 sign-off, no GDS    0.000      0.000      +0.048   0 
 sign-off 2                 sign-off with GDS   0.000      0.000      +0.008   0         261    53.9% utilization           signoff_second.rst
 route, back-end fixes      detailed route      0.000      0.000      +0.008   0         0      3,290,028 um2 (54%)         backend_fixes.rst
 GDS, seal ring and fill    GDS                 n/a        n/a        n/a      n/a       0      3,259 um die, sealed        gds_first.rst
+timing report, views       hand-off views      -5.365     -2564.270  -0.015   n/a       n/a    n/a                         timing_views.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -31,3 +32,5 @@ unannotated run, in route W=20 and in the rows after it, and the flow's
 own in the others.
 In the GDS row the DRC column counts the kit deck's markers outside the
 kit's SRAMs, main and density rules.
+The views row is timed on the hand-off views' own extraction, whose
+capacitance is 2.6 times sign-off's.
