@@ -58,3 +58,24 @@ clean: clean-views
 
 clean-views:
 	rm -rf $(VIEWS_DIR)
+
+# TIMING REPORT
+# doc/timing.rst is generated from the hand-off views, one mode and corner
+# a session.
+TIMING_DIR := $(BUILD)/timing
+TIMING_VIEWS := $(VIEWS_DIR)/$(TOP).v $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
+  $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+TIMING_COMMIT ?= $(shell git rev-parse --short HEAD)
+
+.PHONY: timing-report
+
+timing-report: $(TIMING_VIEWS) scripts/timing_report.tcl scripts/timing_tables.py $(FLOW_SETUP)
+	rm -rf $(TIMING_DIR)
+	@failed=0; for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do \
+	  mkdir -p $(TIMING_DIR)/$$mode/$$corner; \
+	  TIMING_MODE=$$mode TIMING_CORNER=$$corner TIMING_DIR=$(TIMING_DIR)/$$mode/$$corner VIEWS_DIR=$(VIEWS_DIR) \
+	    NUM_THREADS=$(THREADS) $(LAYOUT_TOOL) -exit scripts/timing_report.tcl \
+	    > $(TIMING_DIR)/$$mode/$$corner/session.log 2>&1 || { tail -5 $(TIMING_DIR)/$$mode/$$corner/session.log; failed=1; }; \
+	done; done; [ $$failed -eq 0 ]
+	python3 scripts/timing_tables.py --reports $(TIMING_DIR) --layout $(VIEWS_DEF) --commit $(TIMING_COMMIT) \
+	  --out doc/timing.rst
