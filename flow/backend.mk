@@ -57,7 +57,7 @@ ECO_DIR := $(BUILD)/eco
 ECO_DB := $(ECO_DIR)/$(TOP).odb
 ECO_DEF := $(ECO_DIR)/$(TOP).def
 ECO_CORNERS := slow typ fast
-ECO_INPUTS := $(FLOW_SETUP) flow/eco.tcl $(SDC_FUNC) $(SDC_SHIFT)
+ECO_INPUTS := $(FLOW_SETUP) flow/eco.tcl flow/extraction.tcl scripts/spef_scale.py $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: eco
 

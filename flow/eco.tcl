@@ -26,17 +26,11 @@ foreach cell $sram_cells {
 }
 define_scene shift_$corner -mode shift -liberty $files
 
-# EXTRACTION
-# The kit's pattern rules, which sign-off extracts with too. The kit's
-# per-corner Magic rules read this layout 7.7 ns short of setup at the slow
-# corner, with a thousand slew violations that no other extraction shows.
-set rc_rules $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
+source [file join [file dirname [info script]] extraction.tcl]
 define_process_corner -ext_model_index 0 $corner
 
 proc extract {name} {
-  extract_parasitics -ext_model_file $::rc_rules
-  write_spef $::stage_dir/${name}.spef
-  read_spef $::stage_dir/${name}.spef
+  extract_scaled $::corner $::stage_dir/${name}.spef
 }
 
 proc figures {label} {
@@ -46,6 +40,8 @@ proc figures {label} {
     note [format "%-8s %-12s setup %8.3f  hold %8.3f ns" $label [get_name $scene] $setup $hold]
   }
   note [format "%-8s slew, capacitance and fanout violators off the pads: %d" $label [electrical_violators]]
+  note [format "%-8s memory input pins over %.4f ns: %d" $label $::memory_slew_limit \
+    [llength [memory_slew_pins $::memory_slew_limit]]]
 }
 
 # The output pads' pins and the ports carry the board's 10 pF, beyond the
@@ -62,6 +58,26 @@ proc electrical_violators {} {
     }
   }
   return $count
+}
+
+set memory_slew_limit 0.5952
+proc memory_slew_pins {limit} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      if {[get_property $pin is_clock]} {
+        continue
+      }
+      set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+      if {$slew > $limit} {
+        lappend pins [list [get_full_name $pin] $slew]
+      }
+    }
+  }
+  return $pins
 }
 
 proc worst_setup {} {
@@ -95,14 +111,56 @@ foreach inst [$block getInsts] {
 }
 
 # REPAIR
-# Only what still fails is repaired. Setup repair runs only for a miss of
+# Timing repair takes only what still fails. Setup repair runs only for a miss of
 # over 1 ps, since the lockup latches that borrow time read as -0.000.
-# Cells already placed are locked, so that the legaliser moves only new and
+# Unchanged cells are locked, so that the legaliser moves only new and
 # resized cells.
 remove_fillers
 global_route -start_incremental
-if {[electrical_violators] > 0} {
-  repair_design -slew_margin 0 -cap_margin 0
+
+# Sign-off adds each via's resistance, which this extraction leaves out,
+# and read the twiddle memory's first address pin 3% over its slew limit
+# where this session saw it within. Design repair therefore keeps 10% of
+# slew and capacitance in hand. The port nets carry the board's load,
+# beyond the pads' Liberty limits, and are left alone.
+set port_nets {}
+foreach port [get_ports *] {
+  lappend port_nets [get_nets [get_name $port]]
+}
+set_dont_touch $port_nets
+repair_design -slew_margin 10 -cap_margin 10
+unset_dont_touch $port_nets
+
+# MEMORY INPUT SLEW
+# The memories' Liberty gives their input slew limit of 0.5952 ns as a
+# quoted string, which this timer does not apply, so design repair never
+# sees it. Each driver whose memory pin comes within 10% of it is sized up.
+set sizes {1 2 4 8 16}
+for {set round 0} {$round < 3} {incr round} {
+  set pins [memory_slew_pins [expr {0.9 * $memory_slew_limit}]]
+  if {[llength $pins] == 0} {
+    break
+  }
+  foreach entry $pins {
+    lassign $entry pin_name slew
+    set driver [get_pins -of_objects [get_nets -of_objects [get_pins $pin_name]] -filter "direction == output"]
+    set inst [get_cells -of_objects $driver]
+    set master [get_property $inst ref_name]
+    set bigger ""
+    if {[regexp {^(.*_)([0-9]+)$} $master -> stem size]} {
+      foreach candidate $sizes {
+        if {$candidate > $size && [llength [get_lib_cells -quiet */$stem$candidate]] > 0} {
+          set bigger $stem$candidate
+          break
+        }
+      }
+    }
+    if {$bigger eq ""} {
+      error "no larger cell than $master to drive $pin_name"
+    }
+    replace_cell $inst $bigger
+    note [format "memory pin %s at %.4f ns: %s %s -> %s" $pin_name $slew [get_full_name $inst] $master $bigger]
+  }
 }
 if {[worst_setup] < -0.001} {
   repair_timing -setup -setup_margin $setup_margin
@@ -111,7 +169,24 @@ foreach mode {func shift} {
   set_mode $mode
   set_clock_uncertainty -hold [expr {0.05 + $macro_hold_extra}] $macro_clock_pins
 }
+
+# Hold repair once sized the buffer before a twiddle memory address pin
+# down from buf_4 to buf_1 at the fast corner, which broke that pin's slew
+# limit at the slow corner. The drivers of memory inputs keep their size.
+set memory_drivers {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach pin [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == input"] {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net ne "" && ![get_property $pin is_clock]} {
+        lappend memory_drivers {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net -filter "direction == output"]]
+      }
+    }
+  }
+}
+set_dont_touch $memory_drivers
 repair_timing -hold -hold_margin $hold_margin
+unset_dont_touch $memory_drivers
 foreach mode {func shift} {
   set_mode $mode
   unset_clock_uncertainty -hold $macro_clock_pins
@@ -177,7 +252,9 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 if {$changed > 0} {
   set locked {}
   foreach inst [$block getInsts] {
-    if {[dict exists $masters_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    set name [$inst getName]
+    if {[dict exists $masters_before $name] && [dict get $masters_before $name] eq [[$inst getMaster] getName]
+        && [$inst getPlacementStatus] eq "PLACED"} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }

@@ -9,13 +9,10 @@ VIEWS_GDS ?= $(BUILD)/final/$(TOP).gds
 VIEW_MODES := func shift
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
-# Every corner is extracted with the kit's pattern rules, as in sign-off.
-RC_RULES := $(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-
 VIEW_FILES := $(VIEWS_DIR)/$(TOP).gds $(VIEWS_DIR)/$(TOP).lef $(VIEWS_DIR)/$(TOP).v $(VIEWS_DIR)/$(TOP).pg.v \
   $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(TOP).$(mode).sdc) \
   $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).lib $(VIEWS_DIR)/$(TOP)_$(corner).spef)
-VIEW_INPUTS := $(VIEWS_DEF) $(FLOW_SETUP) flow/views.tcl flow/views.mk $(SDC_FUNC) $(SDC_SHIFT)
+VIEW_INPUTS := $(VIEWS_DEF) $(FLOW_SETUP) flow/views.tcl flow/views.mk flow/extraction.tcl scripts/spef_scale.py $(SDC_FUNC) $(SDC_SHIFT)
 
 .PHONY: views clean-views
 
@@ -52,7 +49,7 @@ $(VIEW_MODEL_SDC): $(SDC_FUNC)
 
 $(VIEWS_DIR)/$(TOP)_%.lib $(VIEWS_DIR)/$(TOP)_%.spef &: $(VIEWS_WORK)/inputs.sha256 $(VIEWS_DEF) $(VIEW_MODEL_SDC)
 	$(call view_step,timing,$(VIEWS_DIR)/$(TOP)_$*,$(VIEWS_WORK)/timing_$*.log,\
-	  CORNERS=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEW_MODEL_SDC) VIEW_RC_RULES=$(RC_RULES))
+	  CORNERS=$(firstword $(subst _, ,$*)) VIEW_SDC=$(VIEW_MODEL_SDC))
 
 clean: clean-views
 

@@ -30,10 +30,9 @@ if {$step eq "sdc"} {
 }
 
 # PARASITICS
+source [file join [file dirname [info script]] extraction.tcl]
 define_process_corner -ext_model_index 0 $timing_corners
-extract_parasitics -ext_model_file $::env(VIEW_RC_RULES)
-write_spef $out.spef
-read_spef $out.spef
+extract_scaled $timing_corners $out.spef
 
 # TIMING MODEL
 # The model's SDC has no set_driving_cell line, because the tool counts
