@@ -69,6 +69,19 @@ The accumulator starts a measurement at a start-of-chirp word when
 ``CTRL.ENABLE`` is set. A chirp whose start-of-chirp word arrives with
 ENABLE clear is discarded, and so is the measurement it interrupts.
 
+CAP_RST and PROC_RST both hold the framing in reset, and it is released
+through the ring handshake into core_clk and a two-flop synchroniser into
+adc_clk. Counted from the rising ring_clk edge that samples the last bit of
+the CTRL word clearing the bit (cycle 39 of its frame), the first rising
+adc_clk edge that can take chirp_trig is the third after the fifth rising
+core_clk edge. A trigger sampled at an earlier edge is ignored and sets no
+status bit. On silicon each of the two synchronisers may take one more cycle
+of its own clock, so the first edge can come up to one core_clk cycle and
+one adc_clk cycle later. At the nominal clocks it lies 140 to 260 ns after
+the ring_clk edge, and a host keeps chirp_trig low for 260 ns after it.
+While the other soft reset is still set, the framing stays in reset, and
+the count starts from the word that clears the last of the two.
+
 Register ring
 -------------
 

@@ -26,6 +26,7 @@ module adc_source (
   int extra_sample;       // sample cycle of that extra trigger
   int break_ordinal;      // chirp after which the next one waits gap_cycles
   bit stray_trigger;      // one trigger cycle at the next drive, with no chirp after it
+  bit hold_start;         // a queued chirp waits while set, unless it follows back to back
 
   // CHIRP LOG, by ordinal
   realtime start_time [0:MAX_ORDINALS-1];  // edge that takes sample 0, known once it is driven
@@ -52,6 +53,7 @@ module adc_source (
     extra_sample = 0;
     break_ordinal = -1;
     stray_trigger = 1'b0;
+    hold_start = 1'b0;
     chirps_started = 0;
     chirps_finished = 0;
     errors = 0;
@@ -139,7 +141,7 @@ module adc_source (
     chirp_trig = 1'b0;
     if (remaining > 0) begin
       if ((position == SAMPLES - 1 && ordinal != break_ordinal)
-          || (position < 0 && idle_run >= gap_cycles)) begin
+          || (position < 0 && idle_run >= gap_cycles && !hold_start)) begin
         chirp_trig = 1'b1;
         start_pending = 1'b1;
         remaining--;

@@ -422,6 +422,19 @@ module epu_chip_tb;
     end
   endtask
 
+  // From the ring_clk edge that samples the last bit of the CTRL word that
+  // ends a soft reset, to the given rising adc_clk edge after the fifth
+  // core_clk edge. Edge 3 is the first that takes a chirp_trig, and a trigger
+  // must be driven in the cycle before the edge that samples it.
+  localparam int RELEASE_CORE_EDGES = 5;
+  localparam int FIRST_TRIGGER_EDGE = 3;
+
+  task automatic wait_capture_release(input realtime word_end, input int adc_edges);
+    wait_until(word_end);
+    repeat (RELEASE_CORE_EDGES) @(posedge core_clk);
+    repeat (adc_edges) @(posedge adc_clk);
+  endtask
+
   task automatic power_up();
     rst_n = 1'b0;
     #(20.0);
@@ -1386,13 +1399,6 @@ module epu_chip_tb;
     take_record(repeat_scene, 0, PREDICT, last_ordinal, (ctrl_shadow & STREAM_EN) != 0);
   endtask
 
-  // A record that may or may not come, taken if its irq rose before limit
-  task automatic take_optional(input int last_ordinal, input realtime limit);
-    if (irq_taken < irq_count && irq_time[irq_taken % 256] < limit) begin
-      take_repeat(last_ordinal);
-    end
-  endtask
-
   task automatic test_trig();
     int ordinal;
     int next;
@@ -1723,6 +1729,63 @@ module epu_chip_tb;
     use_samples(scene);
   endtask
 
+  // A soft reset of one frame, released with chirp_trig high at the last
+  // adc_clk edge before the capture takes triggers, which must be ignored,
+  // and once more with a chirp triggered at the first edge it takes, which
+  // must be measured whole.
+  task automatic capture_release(input logic [31:0] bits);
+    realtime word_end;
+    realtime trigger_edge;
+    int ordinal;
+    string what;
+
+    what = (bits & PROC_RST) != 0 ? "PROC_RST" : "CAP_RST";
+    set_ctrl(ctrl_shadow | bits);
+    fork
+      set_ctrl(ctrl_shadow & ~bits);
+      begin
+        @(posedge ring_sel);
+        word_end = u_ring.edge_time + 40.0 * ring_period;
+        wait_capture_release(word_end, FIRST_TRIGGER_EDGE - 2);
+        #(1.0);
+        u_adc.stray_trigger = 1'b1;
+      end
+    join
+    if ((bits & PROC_RST) != 0) begin
+      clear_tracker();
+    end
+    check_quiet({"trigger in the last adc_clk cycle of ", what});
+
+    set_ctrl(ctrl_shadow | bits);
+    u_adc.hold_start = 1'b1;
+    u_adc.feed(0, 1, ordinal);
+    fork
+      set_ctrl(ctrl_shadow & ~bits);
+      begin
+        @(posedge ring_sel);
+        word_end = u_ring.edge_time + 40.0 * ring_period;
+        wait_capture_release(word_end, FIRST_TRIGGER_EDGE - 1);
+        trigger_edge = $realtime + adc_period;
+        #(1.0);
+        u_adc.hold_start = 1'b0;
+      end
+    join
+    if ((bits & PROC_RST) != 0) begin
+      clear_tracker();
+    end
+
+    // The source must have driven the trigger for that edge, or the test
+    // proves nothing.
+    wait_chirps_started(ordinal + 1);
+    if (u_adc.start_time[ordinal] - adc_period - trigger_edge > 1.0
+        || trigger_edge - (u_adc.start_time[ordinal] - adc_period) > 1.0) begin
+      fail($sformatf("%s: trigger sampled at %0.1f ns, not at the first edge %0.1f ns", what,
+                     u_adc.start_time[ordinal] - adc_period, trigger_edge));
+    end
+    take_repeat(ordinal);
+    wait_stream_done();
+  endtask
+
   task automatic test_soft_resets();
     int ordinal;
     int five;
@@ -1799,6 +1862,11 @@ module epu_chip_tb;
     u_adc.feed(0, 1, ordinal);
     take_repeat(ordinal);
 
+    // release cycle of the capture after each soft reset
+    wait_stream_done();
+    capture_release(CAP_RST);
+    capture_release(PROC_RST);
+
     // CAP_RST aborts a measurement of several chirps: the next one starts anew
     load_scene("scale5", five);
     write_setup(five);
@@ -1847,16 +1915,23 @@ module epu_chip_tb;
   endtask
 
   // CAP_RST, set and cleared in consecutive frames, with the clear word swept
-  // over the adc cycles before a chirp start. The release needs the ring
-  // handshake and the adc synchroniser, so the window lies 100 to 300 ns
-  // ahead of sample 0. The chirp before is lost, the one that starts there may
-  // be taken whole or not at all, and the one after it is measured.
+  // over the adc cycles before a chirp start. The chirp before is lost. The
+  // one that starts there must be measured when its trigger is sampled at
+  // or after the first edge that the capture takes, and must leave no record
+  // otherwise. The one after it is measured. The sweep must meet both sides
+  // of that edge.
   task automatic sweep_cap_release(input int points);
     int ordinal;
     int point_chirp;
+    int taken_points;
+    int ignored_points;
+    bit taken;
     realtime chirp_start;
     realtime word_end;
+    realtime first_edge;
 
+    taken_points = 0;
+    ignored_points = 0;
     u_adc.feed(0, 3 * points + 2, ordinal);
     take_repeat(ordinal);
     for (int j = 0; j < points; j++) begin
@@ -1871,15 +1946,31 @@ module epu_chip_tb;
           @(posedge ring_sel);
           @(posedge ring_sel);
           word_end = u_ring.edge_time + 40.0 * ring_period;
+          wait_capture_release(word_end, FIRST_TRIGGER_EDGE);
+          first_edge = $realtime;
         end
       join
-      note($sformatf("CAP_RST cleared %0.1f ns from the edge of sample 0",
-                     word_end - chirp_start));
+
+      // the trigger is sampled one adc_clk cycle before sample 0
+      taken = chirp_start - adc_period > first_edge - 1.0;
+      if (taken) begin
+        taken_points++;
+      end else begin
+        ignored_points++;
+      end
+      note($sformatf("CAP_RST cleared %0.1f ns from the edge of sample 0, first trigger %0.1f ns",
+                     word_end - chirp_start, first_edge - chirp_start));
       wait_chirps_finished(point_chirp + 2);
-      take_optional(point_chirp, u_adc.end_time[point_chirp + 1]);
+      if (taken) begin
+        take_repeat(point_chirp);
+      end
       take_repeat(point_chirp + 1);
     end
     take_repeat(ordinal + 3 * points + 1);
+    if (taken_points == 0 || ignored_points == 0) begin
+      fail($sformatf("CAP_RST sweep took %0d chirps and ignored %0d, so it misses one side",
+                     taken_points, ignored_points));
+    end
   endtask
 
   // The ring clock is moved by a nanosecond against the core clock between
