@@ -79,7 +79,8 @@
       "+test=trig",
       "+test=resets",
       "+test=soft_resets",
-      "+test=sweeps"
+      "+test=sweeps",
+      "+test=cold +verilator+rand+reset+2 +verilator+seed+5"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1606,10 +1606,9 @@ module epu_chip_tb;
   endtask
 
   // rst_n released just after an adc_clk edge, with chirp_trig high at the
-  // next edge and again at the third. The capture is in reset at the first
-  // two edges, so only the third trigger starts a chirp, which a trigger at
-  // its sample 200 proves. ENABLE is clear after rst_n, so the chirp is
-  // discarded.
+  // next three edges. The capture is in reset at the first two, so only the
+  // third trigger starts a chirp, which a trigger at its sample 200 proves.
+  // ENABLE is clear after rst_n, so the chirp is discarded.
   task automatic release_on_trigger();
     int ordinal;
 
@@ -1620,12 +1619,14 @@ module epu_chip_tb;
     #(10.0);
     release_reset();
     @(posedge adc_clk);
-    #(10.0);
+    #(1.0);
+    u_adc.stray_trigger = 1'b1;
+    #(9.0);
     u_adc.feed(0, 1, ordinal);
     u_adc.extra_ordinal = ordinal;
     u_adc.extra_sample = 200;
     wait_first_ring_cycle();
-    expect_status(STICKY, '0, "trigger at the first adc_clk edge after rst_n");
+    expect_status(STICKY, '0, "trigger at the first two adc_clk edges after rst_n");
     fault_expected = 1'b1;
     wait_chirps_started(ordinal + 1);
     wait_until(u_adc.start_time[ordinal] + 220 * adc_period);
@@ -1640,7 +1641,7 @@ module epu_chip_tb;
     realtime target;
     logic [31:0] value;
 
-    watchdog_limit = 12.0e6;
+    watchdog_limit = 14.0e6;
     load_table_files();
 
     // transfers before the first release take no effect
@@ -1707,6 +1708,9 @@ module epu_chip_tb;
     expect_reg(ADDR_CTRL, '1, '0, "CTRL after rst_n with soft resets set");
     settle_after_reset();
 
+    // rst_n across the start of a pass
+    reset_over_pass_start(12, 8);
+
     // tables again, then ring_sel dropped in each part of a frame while a
     // chirp is accumulated, and the measurement of that chirp
     load_tables();
@@ -1720,6 +1724,38 @@ module epu_chip_tb;
     take_repeat(ordinal);
     wait_stream_done();
     check_quiet("resets done");
+  endtask
+
+  // rst_n at each core_clk cycle around the start of a pass, which begins
+  // some 15 cycles after the edge that takes the last sample. The next chirp
+  // follows back to back, so its first samples are crossing the FIFO at the
+  // same time, and the reset drops it. The first frames after the reset
+  // rewrite WIN words 0 to 7 and read them back, which a Load left running
+  // by the reset would send to its own addresses. No record is expected, and
+  // the tables are loaded in full afterwards.
+  task automatic reset_over_pass_start(input int first_cycle, input int points);
+    int ordinal;
+
+    for (int j = 0; j < points; j++) begin
+      set_ctrl(ENABLE | IRQ_EN);
+      u_adc.feed(0, 2, ordinal);
+      wait_chirps_started(ordinal + 1);
+      wait_until(u_adc.start_time[ordinal] + (SAMPLES - 1) * adc_period
+                 + (first_cycle + j) * core_period + 2.5);
+      note($sformatf("rst_n %0d core cycles after the last sample", first_cycle + j));
+      pulse_reset(200.0);
+      wait_first_ring_cycle();
+      set_table_addr(TABLE_WIN, 0);
+      for (int i = 0; i < 8; i++) begin
+        u_ring.words[i] = tables[i];
+      end
+      u_ring.burst_write(ADDR_TABLE_DATA, 8);
+      check_table_words(TABLE_WIN, 0, 8);
+      expect_status('1, '0, $sformatf("rst_n %0d core cycles after the last sample",
+                                      first_cycle + j));
+      settle_after_reset();
+      wait_chirps_finished(ordinal + 2);
+    end
   endtask
 
   task automatic start_repeat_samples();
@@ -2009,6 +2045,45 @@ module epu_chip_tb;
     check_quiet("sweeps done");
   endtask
 
+  // COLD START
+  // The run starts from whatever state the simulator gives every register
+  // and memory, and its first rst_n has the minimum length. The reset
+  // values, a table load and a measurement must come from that rst_n alone.
+  task automatic test_cold();
+    int ordinal;
+
+    watchdog_limit = 6.0e6;
+
+    // The simulator applies an asynchronous reset only at a falling edge of
+    // its net, where the silicon's reset is a level. A reset net that starts
+    // low would leave its registers random, so rst_n is held high until
+    // every reset synchroniser has released, and then falls.
+    rst_n = 1'b1;
+    fork
+      repeat (3) @(posedge adc_clk);
+      repeat (3) @(posedge ring_clk);
+      repeat (10) @(posedge core_clk);
+    join
+    rst_n = 1'b0;
+    pins_checking = 1'b1;
+    u_ring.checking = 1'b1;
+    u_echo.checking = 1'b1;
+    u_echo.cut_allowed = 1'b1;
+    #(200.0);
+    release_reset();
+    wait_first_ring_cycle();
+    expect_reg(ADDR_ID, '1, CHIP_ID, "ID after the first rst_n");
+    settle_after_reset();
+
+    check_registers();
+    load_tables();
+    start_repeat();
+    u_adc.feed(0, 1, ordinal);
+    take_repeat(ordinal);
+    wait_stream_done();
+    check_quiet("cold start done");
+  endtask
+
   // MAIN
   initial begin
     realtime period;
@@ -2092,6 +2167,7 @@ module epu_chip_tb;
       "resets": test_resets();
       "soft_resets": test_soft_resets();
       "sweeps": test_sweeps();
+      "cold": test_cold();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     report();
