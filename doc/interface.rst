@@ -111,30 +111,30 @@ no frame is taken.
 Register map
 ~~~~~~~~~~~~
 
-======  ===========  ====  ===========================================================
-Addr    Name         Acc   Contents
-======  ===========  ====  ===========================================================
-0x00    ID           R     0x4A455055
-0x01    CTRL         RW    control bits, below; reset 0
-0x02    SETUP        RW    [5:0] CHIRPS, N - 1; reset 0
-0x03    THRESHOLD    RW    [15:0] candidate threshold on M; reset 0
-0x04    PHASE_SCALE  RW    [15:0] bins per turn of phase, 1/65536; reset 0
-0x05    ALPHA        RW    [15:0] position gain, 1/65536; reset 0
-0x06    BETA         RW    [15:0] rate gain, 1/65536; reset 0
-0x07    STATUS       R/W1C status bits, below
-0x08    TABLE_ADDR   RW    [11:10] table (0 WIN, 1 TWID, 2 MAP, 3 CURVE), [9:0] word
-0x09    TABLE_DATA   RW    the table word at TABLE_ADDR; each access increments
-                           TABLE_ADDR[9:0], wrapping within the table
-0x10    RES_INFO     R     [15:0] measurement number, [16] ECHO, [17] SEEDED,
-                           [28:24] block exponent E
-0x11    RES_DIST     R     D, distance
-0x12    RES_RATE     R     V, rate
-0x13    RES_PEAK     R     [19:0] P, peak position
-0x14    RES_LEVEL    R     [15:0] M of the chosen bin, [31:16] L of the chosen bin
-0x15    RES_PHASE    R     [15:0] phi_c, [31:16] phase step dphi
-0x16    RES_CYCLES   R     [15:0] core cycles from the last accumulated sample to the
-                           record
-======  ===========  ====  ===========================================================
+======  ===========  =====  ===========================================================
+Addr    Name         Acc    Contents
+======  ===========  =====  ===========================================================
+0x00    ID           R      0x4A455055
+0x01    CTRL         RW     control bits, below; reset 0
+0x02    SETUP        RW     [5:0] CHIRPS, N - 1; reset 0
+0x03    THRESHOLD    RW     [15:0] candidate threshold on M; reset 0
+0x04    PHASE_SCALE  RW     [15:0] bins per turn of phase, 1/65536; reset 0
+0x05    ALPHA        RW     [15:0] position gain, 1/65536; reset 0
+0x06    BETA         RW     [15:0] rate gain, 1/65536; reset 0
+0x07    STATUS       R/W1C  status bits, below
+0x08    TABLE_ADDR   RW     [11:10] table (0 WIN, 1 TWID, 2 MAP, 3 CURVE), [9:0] word
+0x09    TABLE_DATA   RW     the table word at TABLE_ADDR; each access increments
+                            TABLE_ADDR[9:0], wrapping within the table
+0x10    RES_INFO     R      [15:0] measurement number, [16] ECHO, [17] SEEDED,
+                            [28:24] block exponent E
+0x11    RES_DIST     R      D, distance
+0x12    RES_RATE     R      V, rate
+0x13    RES_PEAK     R      [19:0] P, peak position
+0x14    RES_LEVEL    R      [15:0] M of the chosen bin, [31:16] L of the chosen bin
+0x15    RES_PHASE    R      [15:0] phi_c, [31:16] phase step dphi
+0x16    RES_CYCLES   R      [15:0] core cycles from the last accumulated sample to the
+                            record
+======  ===========  =====  ===========================================================
 
 Other addresses read as 0 and ignore writes. Registers are cleared by rst_n
 only.

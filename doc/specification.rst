@@ -352,7 +352,7 @@ CTRL.PROC_RST  sequencer, accumulator, Load, FFT, split, selection,   register f
                tracker state, echo stream, both FIFO halves           record, status, tables,
                                                                       ring handshake
 CTRL.CAP_RST   ADC framing, both FIFO halves, the measurement being   everything on core_clk
-               accumulated (a pass already running finishes)         but the accumulator count
+               accumulated (a pass already running finishes)          but the accumulator count
 ring_sel low   the ring port's frame state (at the next ring_clk      all else
                edge)
 =============  =====================================================  =========================
@@ -434,19 +434,19 @@ Metal1 to Metal4 are blocked over the macros and Metal5 runs east-west, so
 north-south signals pass only through the spine and the gaps. Signals are
 routed on Metal2 to Metal5, with Metal1 for pin access only.
 
-=====  ===========================================================  =====
-Side   Pads                                                         Count
-=====  ===========================================================  =====
-West   adc_clk, adc_data[15:0], one VDD and VSS pair in the middle,   21
+=====  ==============================================================  =====
+Side   Pads                                                            Count
+=====  ==============================================================  =====
+West   adc_clk, adc_data[15:0], one VDD and VSS pair in the middle,    21
        IOVDD, IOVSS
-East   echo_clk, echo_data[15:0], echo_valid, one VDD and VSS pair    24
+East   echo_clk, echo_data[15:0], echo_valid, one VDD and VSS pair     24
        in the middle, two IOVDD, two IOVSS
-North  ring_clk, ring_sel, ring_in, ring_out, chirp_trig, irq,        13
+North  ring_clk, ring_sel, ring_in, ring_out, chirp_trig, irq,         13
        fault, two VDD and VSS pairs, IOVDD, IOVSS
-South  core_clk at the west end, rst_n, test_mode, scan_en,           18
+South  core_clk at the west end, rst_n, test_mode, scan_en,            18
        scan_in[3:0], scan_out[3:0], two VDD and VSS pairs, IOVDD,
        IOVSS
-=====  ===========================================================  =====
+=====  ==============================================================  =====
 
 Power grid
 ----------

@@ -29,34 +29,34 @@ Conventions
 Hierarchy
 ---------
 
-=================  =================  ===========  ===================================
-Instance           Module             Clock        Contents
-=================  =================  ===========  ===================================
-epu_chip           epu_chip                        76 pads around u_core
-u_core             epu_core                        the units below
-u_clk_rst          clk_rst            all          clock muxes, divider, echo_clk
-                                                   register, clock gates, reset
-                                                   synchronisers
-u_capture          adc_capture        adc          input registers and framing
-u_fifo             sample_fifo        adc, core    8-word Gray FIFO, soft-reset
-                                                   handshake, status pulses
-u_acc              accumulator        core (gated) u_acc0 to u_acc3 (acc_ram)
+=================  =================  ============  ===================================
+Instance           Module             Clock         Contents
+=================  =================  ============  ===================================
+epu_chip           epu_chip                         76 pads around u_core
+u_core             epu_core                         the units below
+u_clk_rst          clk_rst            all           clock muxes, divider, echo_clk
+                                                    register, clock gates, reset
+                                                    synchronisers
+u_capture          adc_capture        adc           input registers and framing
+u_fifo             sample_fifo        adc, core     8-word Gray FIFO, soft-reset
+                                                    handshake, status pulses
+u_acc              accumulator        core (gated)  u_acc0 to u_acc3 (acc_ram)
 u_load             window_load        core (gated)
-u_fft              fft_engine         core (gated) u_bank0 to u_bank3 (bank_ram),
-                                                   butterfly
-u_post             spectrum_post      core (gated) split, log, map, curve write
+u_fft              fft_engine         core (gated)  u_bank0 to u_bank3 (bank_ram),
+                                                    butterfly
+u_post             spectrum_post      core (gated)  split, log, map, curve write
 u_select           echo_select        core (gated)
-u_track            phase_tracker      core (gated) CORDIC, alpha-beta
-u_seq              sequencer          core         pass control, setup copies, record
-u_tables           table_arb          core         u_win, u_twid, u_map, u_curve
-                                                   (table_ram), arbitration
-u_stream           echo_stream        core, echo   curve read-out, echo_div registers
-u_ring             ring_port          ring         serial frame, ring half of the
-                                                   handshake
-u_bridge           ring_bridge        core         core half of the handshake
-u_regs             regs               core         register file, status, record
-                                                   buffer, irq, fault
-=================  =================  ===========  ===================================
+u_track            phase_tracker      core (gated)  CORDIC, alpha-beta
+u_seq              sequencer          core          pass control, setup copies, record
+u_tables           table_arb          core          u_win, u_twid, u_map, u_curve
+                                                    (table_ram), arbitration
+u_stream           echo_stream        core, echo    curve read-out, echo_div registers
+u_ring             ring_port          ring          serial frame, ring half of the
+                                                    handshake
+u_bridge           ring_bridge        core          core half of the handshake
+u_regs             regs               core          register file, status, record
+                                                    buffer, irq, fault
+=================  =================  ============  ===================================
 
 Cell wrappers: ``sync2`` (two-flop synchroniser), ``reset_sync``,
 ``clock_gate`` (sg13g2_slgcp_1), ``clock_mux`` (sg13g2_mux2_1),
