@@ -82,22 +82,25 @@ $(ECO_DEF): $(ECO_DIR)/inputs.sha256 $(ROUTE_DEF)
 $(ECO_DB): $(ECO_DEF)
 
 # CLOCK CHECK
-# Insertion and skew of core_clk after the tree, one session a corner.
-CLOCK_CHECK_DIR := $(CTS_DIR)/clock_check
-CLOCK_CHECK_INPUTS := $(CTS_DEF) scripts/clock_check.tcl $(SDC_FUNC) $(FLOW_SETUP)
-CLOCK_CHECK_CORNERS := slow typ fast
+# Insertion and skew of core_clk on the final database, with the hand-off
+# SPEF of each corner, one session a corner.
+CLOCK_CHECK_DIR := $(BUILD)/clock_check
+CLOCK_CHECK_VIEWS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_CHECK_SPEFS := $(foreach view,$(CLOCK_CHECK_VIEWS),$(BUILD)/views/$(TOP)_$(view).spef)
+CLOCK_CHECK_INPUTS := $(ECO_DEF) $(CLOCK_CHECK_SPEFS) scripts/clock_check.tcl $(SDC_FUNC) $(FLOW_SETUP)
 
 clock-check: $(CLOCK_CHECK_DIR)/passed
 
 $(CLOCK_CHECK_DIR)/inputs.sha256: FORCE
 	$(call input_hash,$@,$(CLOCK_CHECK_INPUTS))
 
-$(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(CTS_DEF)
+$(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(ECO_DEF) $(CLOCK_CHECK_SPEFS)
 	rm -f $@
 	@failed=0; \
-	for corner in $(CLOCK_CHECK_CORNERS); do \
-	  BUILD_DIR=$(BUILD) CORNERS=$$corner $(LAYOUT_TOOL) -exit scripts/clock_check.tcl \
-	    > $(CLOCK_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
+	for view in $(CLOCK_CHECK_VIEWS); do \
+	  corner=$${view%%_*}; \
+	  BUILD_DIR=$(BUILD) CORNERS=$$corner CLOCK_DB=$(ECO_DB) SPEF=$(BUILD)/views/$(TOP)_$$view.spef \
+	    $(LAYOUT_TOOL) -exit scripts/clock_check.tcl > $(CLOCK_CHECK_DIR)/$$corner.log 2>&1 || failed=1; \
 	  grep -E '^(clock check|FAIL|PASS)' $(CLOCK_CHECK_DIR)/$$corner.log \
 	    || { tail -10 $(CLOCK_CHECK_DIR)/$$corner.log; failed=1; }; \
 	done; \
@@ -107,4 +110,4 @@ $(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(CTS_DEF)
 clean: clean-backend
 
 clean-backend:
-	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(CLOCK_CHECK_DIR)

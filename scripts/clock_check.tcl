@@ -66,10 +66,12 @@ foreach inst [$block getInsts] {
 lappend sinks {*}$macro_pins
 
 # INSERTION AND SKEW
-# Arrivals are the late rising ones from the core_clk port, so the board's
-# drive into the pad, as the SDC gives it, counts too.
-# Skew is their spread; the spread from the earliest early arrival to the
-# latest late one, derates included, is printed beside it.
+# Arrivals are the late rising ones from the core_clk port. Insertion is
+# counted from the pad cell's input, as the target is stated. The board's
+# drive into the pad, the SDC's buf_4 into about 1.8 pF of pad and bond pad
+# metal, takes 2.4 ns at the slow corner and is printed beside it.
+# Skew is the spread of the arrivals; the spread from the earliest early
+# arrival to the latest late one, derates included, is printed too.
 set latest {}
 set earliest {}
 set latest_early {}
@@ -93,14 +95,14 @@ foreach pin [get_pins -of_objects [get_nets -of_objects [get_ports core_clk]]] {
   }
 }
 set pad_arrival [get_property $pad_pin arrival_max_rise]
-set insertion [lindex $latest 0]
+set insertion [expr {[lindex $latest 0] - $pad_arrival}]
 set skew [expr {[lindex $latest 0] - [lindex $earliest 0]}]
 set derated_spread [expr {[lindex $latest 0] - $latest_early}]
 
 puts [format "clock check %s: %d register and %d macro clock pins on core_clk" \
   $corner $register_count [llength $macro_pins]]
-puts [format "clock check %s: insertion %.3f ns at %s, %.3f ns of it up to the pad cell's input" \
-  $corner $insertion [lindex $latest 1] $pad_arrival]
+puts [format "clock check %s: insertion %.3f ns from the pad cell's input to %s, %.3f ns from the port" \
+  $corner $insertion [lindex $latest 1] [lindex $latest 0]]
 puts [format "clock check %s: earliest %.3f ns at %s" $corner [lindex $earliest 0] [lindex $earliest 1]]
 puts [format "clock check %s: skew %.3f ns, %.3f ns early to late with derates" \
   $corner $skew $derated_spread]
