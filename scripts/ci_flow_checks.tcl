@@ -39,9 +39,7 @@ set sram_cells {
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_tech.lef
 read_lef $kit_dir/sg13g2_stdcell/lef/sg13g2_stdcell.lef
 read_lef $kit_dir/sg13g2_io/lef/sg13g2_io.lef
-foreach lef [glob -nocomplain flow/*.lef] {
-  read_lef $lef
-}
+read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
 foreach cell $sram_cells {
   read_lef $kit_dir/sg13g2_sram/lef/$cell.lef
 }
