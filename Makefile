@@ -190,7 +190,7 @@ OWN_CHECKS := scan-shift reset-xcheck clock-check tm2-spacing current-density fl
   signal-layers
 OWN_CHECK_SETTINGS := SCAN_NETLIST=$(FINAL_NETLIST) RESET_NETLIST=$(FINAL_NETLIST)
 
-.PHONY: signoff own-checks current-density signal-layers ir-picture
+.PHONY: signoff own-checks current-density signal-layers ir-picture power-split final-picture
 
 signoff:
 	$(MAKE) --no-print-directory synth floorplan pdn place cts route eco gds views
@@ -222,6 +222,21 @@ signal-layers:
 
 current-density:
 	python3 scripts/current_density.py --run $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG)
+
+# The layout picture in runs/ is drawn from the final DEF, with its palette
+# cut to 64 colours to keep the file small.
+FINAL_PICTURE := $(BUILD)/final/$(TOP).png
+
+final-picture: $(FINAL_PICTURE)
+
+$(FINAL_PICTURE): $(FINAL_DEF) scripts/layout_picture.tcl $(BOND_PAD_LEF)
+	DEF=$(FINAL_DEF) PICTURE=$@ PICTURE_WIDTH=400 QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -exit \
+	  scripts/layout_picture.tcl > $(BUILD)/final/picture.log 2>&1 || { tail -20 $(BUILD)/final/picture.log; exit 1; }
+	convert $@ -colors 64 PNG8:$@
+
+# The power split in doc/signoff.rst comes from the last sign-off run.
+power-split:
+	python3 scripts/power_split.py $(SIGNOFF_DIR)/power/instances.tsv
 
 # The picture of the VDD drop in runs/ comes from the last sign-off run.
 ir-picture:
