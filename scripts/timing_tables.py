@@ -232,7 +232,9 @@ def main():
 
     out += ["Core clock", "----------", "",
             "Insertion is the latest late rising arrival at a register or macro clock pin on core_clk,",
-            "counted from the core_clk port. Skew is the spread of those arrivals.", ""]
+            "counted from the core_clk port. Skew is the spread of those arrivals. The port figure",
+            "holds the SDC's board drive into the pad, which the insertion target leaves out: the",
+            "clock check (``make clock-check``) counts insertion from the pad cell's input.", ""]
     rows = []
     for mode, corner in runs:
         clock = runs[mode, corner]["clock"]
