@@ -20,6 +20,10 @@ sign-off 2                 sign-off with GDS   0.000      0.000      +0.008   0 
 route, back-end fixes      detailed route      0.000      0.000      +0.008   0         0      3,290,028 um2 (54%)         backend_fixes.rst
 GDS, seal ring and fill    GDS                 n/a        n/a        n/a      n/a       0      3,259 um die, sealed        gds_first.rst
 timing report, views       hand-off views      -5.365     -2564.270  -0.015   n/a       n/a    n/a                         timing_views.rst
+bond pads, first ECO        ECO and GDS         0.000      0.000      +0.076   0         0      617,920 um2 cells           closure.rst
+ECO, scaled extraction     ECO and GDS         0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   closure.rst
+timing report, scaled      hand-off views      0.000      0.000      +0.065   n/a       n/a    n/a                         closure.rst
+sign-off 3, record fails   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_third.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -32,5 +36,11 @@ unannotated run, in route W=20 and in the rows after it, and the flow's
 own in the others.
 In the GDS row the DRC column counts the kit deck's markers outside the
 kit's SRAMs, main and density rules.
-The views row is timed on the hand-off views' own extraction, whose
-capacitance is 2.6 times sign-off's.
+The first views row is timed on the hand-off views' own extraction with
+the kit's per-corner Magic rules, whose capacitance is 2.6 times
+sign-off's. The scaled views row uses the pattern rules scaled as
+sign-off scales them, and its hold is the views' own at the fast corner.
+The first ECO row failed the electrical check at one memory pin. In the
+sign-off 3 row every check that judges the chip passed and only the record
+check failed, and its DRC column counts the markers that the sign-off
+command counts.

@@ -5,7 +5,7 @@ The second sign-off run (commit d05ab6b) failed drc and lvs at the bond
 pads. This record covers the fixes made on the frozen design after it, each
 judged with ``signoff run signoff/epu_chip.toml --only CHECK`` and its own
 ``--out`` folder, on layouts built with ``make gds`` at the default four
-threads. The whole run that closes them is ``signoff_third.rst``.
+threads. The whole run on the result is ``signoff_third.rst``.
 
 Bond pads and LVS
 -----------------
@@ -40,8 +40,15 @@ Pad.fR, Metal1               182                  0
 Pad.fR, Metal2 to TopMetal2  43                   958
 ===========================  ===================  ===================
 
-The TM2.b and M2.b markers came from the own pads' metal meeting the north
-pad cells, and went with those pads. The Pad.fR markers that remain lie
+The whole check, density rules included, ended after 134 minutes::
+
+    FAIL  drc          3 of 4 items passed, 8008 s
+        fail pending/*: nothing fails under the pending row epu_chip:drc: remove the row
+        note: not counted: 958 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+
+Every rule item passed, density included, and the one failing item was
+the pending row, which was removed. The TM2.b and M2.b markers came from
+the own pads' metal meeting the north pad cells, and went with those pads. The Pad.fR markers that remain lie
 where the kit's bond pad meets the kit's I/O cell, which the command notes
 and does not count. That run was made on the layout of the first ECO below;
 the final layout differs from it in core cells only.
@@ -99,6 +106,21 @@ left no router violation and no antenna net. Sign-off on that layout::
     PASS  electrical   19 of 19 items passed, 55 s
     figures: period_ns=10 setup_slack_ns=0 hold_slack_ns=0.075852
 
+Hold at the fast corner
+-----------------------
+
+The thinnest hold end of sign-off 2 was the curve memory's data input at
+the fast corner, +0.008 ns. The ECO keeps 0.05 ns more hold in hand at the
+memories' pins, and sign-off on the final layout reads, at the fast corner:
+
+==========================================  ===========  ==============
+End                                         Sign-off 2   Final layout
+==========================================  ===========  ==============
+u_tables.u_curve.u_mem/A_DIN, worst bit     +0.008 ns    +0.144 ns
+Worst func end (res_rate[29] scan input)    n/a          +0.098 ns
+Worst shift end (scan_lockup_11/D)          n/a          +0.076 ns
+==========================================  ===========  ==============
+
 Routing's top layer item
 ------------------------
 
@@ -112,9 +134,22 @@ Each port's DEF pin shape lies on its bond pad's TopMetal2, and no routed
 signal wire is above Metal5 (``make signal-layers``), so the item stays a
 ``tool:`` row in ``signoff/pending``.
 
+Hand-off views
+--------------
+
+The views' SPEF now comes from the same scaled extraction, and ``make
+timing-report`` on them gives func setup -0.000 ns at every corner (the
+borrowing lockup latch), hold +0.287, +0.143 and +0.065 ns in func mode
+and +0.332, +0.183 and +0.082 ns in shift mode at the slow, typical and
+fast corners. The last view timing (``timing_views.rst``) read a 5.4 ns
+setup miss from the kit's Magic rules. Shift setup at the slow corner reads
++17.744 ns on the views against +20.23 ns in sign-off, at the same end
+(the irq output). The views drive the whole 10 pF board load through the
+output pad, where sign-off holds the pad's load to its delay tables'
+range, so the views stay on the safe side there.
+
 Not done here
 -------------
 
-- The density rules of the kit deck ran only in the whole run.
 - The views' extraction was not compared net by net with sign-off's, which
   also adds each via's resistance.
