@@ -34,77 +34,70 @@ Targets
 -------
 
 Setup is timed at the slow corner and hold at the slow and fast corners.
-Power, drop and current density are taken at the typical corner, where
-the command computes the workload's power. A check that cannot run fails,
-so "not run yet" means that no layout has reached that check.
+Power, drop and current density are taken at the typical corner, where the
+command computes the workload's power. Every figure below comes from
+sign-off 3, the whole ``make signoff`` on a clean checkout of commit
+6a961ac (``runs/signoff_third.rst``), and from the own checks that it ran
+on its layout.
 
-======================  ==================  ======================  ==============================  ====
-Target                  Limit               Check                   Last figure                     Run
-======================  ==================  ======================  ==============================  ====
-Setup, func mode        WNS >= 0 at 10 ns   ``slack``               not run yet
-Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               not run yet
-Hold, both modes        >= 0, slow and      ``slack``               not run yet
-                        fast corners
-Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.04 mV, VSS 7.06 mV        E
-                        1.25 x the load                             (0.50%, 0.59%) at 1.25 x
-Current density         70% of the DC       ``current_density.py``  45.6% of DC (VSS Metal1 rail)   E
+======================  ==================  ======================  ===================================
+Target                  Limit               Check                   Sign-off 3
+======================  ==================  ======================  ===================================
+Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
+                                                                    lockup latch borrows time
+Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +20.23 ns (slow)
+Hold, both modes        >= 0, slow and      ``slack``               +0.076 ns (shift, fast), +0.098 ns
+                        fast corners                                (func, fast)
+Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.16 mV (0.51%), VSS 6.91 mV
+                        1.25 x the load                             (0.58%) at 1.25 x
+Current density         70% of the DC       ``current_density.py``  44.1% of DC (VSS Metal1 rail)
                         limit at 1.25 x
-core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     not run yet
-                        the pad
-core_clk skew           <= 0.6 ns           ``clock_check.tcl``     not run yet
+core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     2.914 ns from the pad cell's
+                        the pad                                     input (slow)
+core_clk skew           <= 0.6 ns           ``clock_check.tcl``     0.430 ns (slow)
                                             and ``clocks``
-Utilization             53% +- 3            ``check_floorplan.py``  53.5%, PASS                     D
-                                            (``placement`` gives
+Utilization             53% +- 3            ``check_floorplan.py``  53.6% placed, 53.9% routed
+                                            (``placement`` gives    (utilisation_pct)
                                             utilisation_pct)
-Signal layers           Metal1 to Metal5    ``routing`` and         Metal2 to Metal5, PASS          D
-                                            ``check_floorplan.py``
-TM2 spacing             5 um beside lines   ``tm2_spacing.py``      not run yet
+Signal layers           Metal1 to Metal5    ``signal_layers.py``    42,829 routed signal nets, all on
+                                            (``routing`` is a       Metal1 to Metal5
+                                            ``tool:`` row)
+TM2 spacing             5 um beside lines   ``tm2_spacing.py``      0 violations among 147 wide shapes
                         over 5 um wide for
                         over 50 um
-Scan chains             every chain shifts  ``scan_shift_sim.py``   4 chains, 0 mismatches          C, D
-Four-state reset        no control output   ``reset_xcheck.py``     9 outputs known from 200 ns     C, D
-                        is X after reset                            to 5,200 ns, PASS
-======================  ==================  ======================  ==============================  ====
+Scan chains             every chain shifts  ``scan_shift_sim.py``   4 chains, 1,089 bits each, 0
+                                                                    mismatches
+Four-state reset        no control output   ``reset_xcheck.py``     9 outputs known from 200 ns to
+                        is X after reset                            5,200 ns, RTL and netlist
+======================  ==================  ======================  ===================================
 
 Checks named without an extension (``slack``, ``ir``) are the sign-off
-command's own. The others are our scripts in ``scripts/``.
+command's own. The others are our scripts in ``scripts/``. The insertion
+target is stated from the pad, so the clock check counts it from the pad
+cell's input. From the core_clk port it is 5.298 ns at the slow corner,
+because the SDC's board driver (sg13g2_buf_4) takes 2.4 ns to charge about
+1.8 pF of pad and bond pad metal.
 
-Runs
-~~~~
+Slack by mode and corner
+~~~~~~~~~~~~~~~~~~~~~~~~
 
-A
-  ``signoff run --only power,ir`` on a scratch copy of the configuration of
-  commit a2e9199, whose ``def`` named a scratch routing of the placed
-  database that ``make place`` had built before commit 64719e9. That
-  routing has no clock tree and stopped after three rounds of detailed
-  routing with 320 router markers. The workload gave 55.5 mW over the pass
-  window. The command cannot run power or ir on a placed DEF, since it
-  extracts parasitics first ("extraction found no routed net").
-B
-  The same on a routed layout with its clock tree, from a trial of the
-  clock tree and routing stages in a clean clone ahead of their commit.
-  Its flow reports a setup WNS of 0.000 ns in func mode and -6.7 ns in
-  shift mode at the slow corner, with 320 router markers. The workload
-  gave 71.7 mW over the pass window (59.2 mW in cells and macros, 8.5 mW
-  of it in the clock). In a scratch copy of the DEF, 157 instances were
-  renamed, because their names are also net names and the command's
-  netlist reader refused the layout ("Cannot add cell
-  \clk_branch_acc because a signal with the same name was already
-  created").
-C
-  The hand-off netlist that ``make views`` wrote from layout B, with the
-  chains file of that trial. The reset check also passed on the RTL.
-D
-  ``make own-checks`` in a clean clone of commit eb94bed with a build
-  folder of its own, on that clone's placement and on a netlist that
-  ``make views`` wrote from it. The grid checks read run A there, and
-  clock-check and tm2-spacing failed, since neither the clock tree stage
-  nor the GDS existed in that commit.
-E
-  The last recorded run on commit e1a0d56's layout, a whole ``signoff
-  run``. Its power and ir checks passed. The run was stopped in the drc
-  check's density rules, before it wrote ``report.json``, so its figures
-  are read from the check folders ``power``, ``ir`` and ``bench``.
+The slack check of sign-off 3 times each mode at each corner with its own
+extraction and 5% OCV. Its worst slack, in ns:
+
+=====  ===============  ======  ======
+Mode   Corner           Setup   Hold
+=====  ===============  ======  ======
+func   slow_1p08V_125C  0.000   +0.333
+func   typ_1p20V_25C    0.000   +0.195
+func   fast_1p32V_m40C  0.000   +0.098
+shift  slow_1p08V_125C  +20.23  +0.351
+shift  typ_1p20V_25C    +22.81  +0.196
+shift  fast_1p32V_m40C  +23.54  +0.076
+=====  ===============  ======  ======
+
+Func setup is 0.000 ns wherever a scan lockup latch borrows time. The path
+groups, the port budgets and the crossings' max delays of each mode and
+corner are in ``timing.rst``, timed on the hand-off views.
 
 Sign-off command
 ----------------
@@ -135,10 +128,11 @@ Target               Script                          Reads
 ===================  ==============================  ==================================
 ``scan-shift``       ``scripts/scan_shift_sim.py``   hand-off netlist, chains file
 ``reset-xcheck``     ``scripts/reset_xcheck.py``     RTL and hand-off netlist
-``clock-check``      ``scripts/clock_check.tcl``     clock tree database, each corner
+``clock-check``      ``scripts/clock_check.tcl``     final database, each corner's SPEF
 ``tm2-spacing``      ``scripts/tm2_spacing.py``      final GDS
 ``current-density``  ``scripts/current_density.py``  sign-off run's ir folder and DEF
 ``floorplan-check``  ``scripts/check_floorplan.py``  placed DEF and floorplan outline
+``signal-layers``    ``scripts/signal_layers.py``    final DEF's routed signal wires
 ===================  ==============================  ==================================
 
 The scan and reset checks are described in ``test.rst``.
@@ -177,8 +171,9 @@ Any row that falls on none of these, a layer without a single-valued
 DCCURRENTDENSITY, an unread DEF construct (polygon, via pattern) or a
 wrong header fails the check. We saw it fail on these inputs:
 
-- ``--share 0.3`` on run B: 4 segments of a VSS Metal1 rail over.
-- A copy of run B's VSS file with a letter in a current: "cannot read ...
+- ``--share 0.3`` on the run folder of a routed trial layout: 4 segments of a
+  VSS Metal1 rail over.
+- A copy of that folder's VSS file with a letter in a current: "cannot read ...
   not a number".
 - A copy with one Metal1 row moved to y = 1.5 um: "lies on no supply metal
   of VSS".
@@ -187,7 +182,7 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-The worst element of each layer in the last run is given in the next
+The worst element of each layer in sign-off 3 is given in the next
 section.
 
 IR drop and current density at the peak workload
@@ -195,8 +190,8 @@ IR drop and current density at the peak workload
 
 The power and ir checks load the grid with the chip's power over one pass
 of the workload bench, the busiest stretch of a measurement. Every figure
-in this section comes from run E, the last recorded run on commit
-e1a0d56's layout, at the typical corner (typ_1p20V_25C) in func mode.
+in this section comes from sign-off 3, at the typical corner
+(typ_1p20V_25C) in func mode.
 
 Power window
 ~~~~~~~~~~~~
@@ -216,31 +211,25 @@ Length    165,198 ns    16,520 core_clk cycles
 Power
 ~~~~~
 
-A whole run gives these figures in ``report.json`` as power_mw,
-macro_power_mw and pad_power_mw. Run E has no report, so we summed
-``power/instances.tsv`` by master: the SRAMs (``RM_IHPSG13_*``), the pad
-ring (``sg13g2_IOPad*``, ``sg13g2_Corner``, ``sg13g2_Filler*``) and the
-standard cells. The same sums on run B's folder give exactly the figures
-of its report.
+The run's ``report.json`` gives power_mw, macro_power_mw and pad_power_mw.
+``make power-split`` (``scripts/power_split.py``) sums the run's
+``power/instances.tsv`` by part, which gives the same three figures and
+the split of the SRAMs:
 
 ================  ==========  ===================================
 Part              Power (mW)  Rail
 ================  ==========  ===================================
-Standard cells    32.19       VDD and VSS
-SRAMs, 12         41.71       VDD and VSS
-Core load         73.90       VDD and VSS, as the ir check loads each
+Standard cells    32.11       VDD and VSS
+SRAMs, 12         41.69       VDD and VSS
+Core load         73.80       VDD and VSS, as the ir check loads each
 Pads              12.40       pads' own, left out of the ir check
-Total             86.29       power_mw
+Total             86.19       power_mw
 ================  ==========  ===================================
-
-The core load agrees with the total power of 7.39e-02 W that the ir check
-logs for each net (``ir/VDD.log``, ``ir/VSS.log``), which is 61.6 mA at
-1.2 V. The SRAMs divide as follows:
 
 =========================================  ==========  ==========
 SRAMs                                      Macro       Power (mW)
 =========================================  ==========  ==========
-FFT banks ``u_fft.u_bank0`` to ``bank3``   1P_1024x64  36.57
+FFT banks ``u_fft.u_bank0`` to ``bank3``   1P_1024x64  36.55
 Twiddle table ``u_tables.u_twid``          1P_1024x32  3.91
 Curve, map and window tables               1P_1024x32  1.03
 Accumulators ``u_acc.u_acc0`` to ``acc3``  2P_1024x32  0.21
@@ -251,10 +240,10 @@ each with its power tables, so the SRAM figures rest on the kit's typical
 view as the cells' do and are not estimates. Note that the activity comes
 from a run without cell delays, so glitch power is left out.
 
-Two pads take 12.37 mW of the pads' 12.40 mW, 6.18 mW each. One is
-echo_clk. The other is scan_out[0], because chain 0 ends on
-``u_clk_rst.div_phase``, which toggles at the echo_clk rate in the
-function and drives the 10 pF board load through its pad.
+Two pads take almost all of the pads' 12.40 mW. One is echo_clk. The other
+is scan_out[0], because chain 0 ends on ``u_clk_rst.div_phase``, which
+toggles at the echo_clk rate in the function and drives the 10 pF board
+load through its pad.
 
 Static drop
 ~~~~~~~~~~~
@@ -267,89 +256,53 @@ the load, so the drop at 1.25 times the load is the check's figure times
 load in ``signoff/epu_chip.limits.toml`` is therefore the specification's
 limit of 2% of 1.2 V (24 mV) at 1.25 times the load.
 
-=====  ================  =================  =====  ===================================
+=====  ================  =================  =====  ==============================================
 Rail   Drop at 1 x       Drop at 1.25 x     Limit  Worst pin
-=====  ================  =================  =====  ===================================
-VDD    4.83 mV (0.40%)   6.04 mV (0.50%)    2%     ``FILLER_485_2211`` (1456.3, 2226.4)
-VSS    5.64 mV (0.47%)   7.06 mV (0.59%)    2%     ``clk_delay_143`` (1391.2, 1632.7)
-=====  ================  =================  =====  ===================================
+=====  ================  =================  =====  ==============================================
+VDD    4.93 mV (0.41%)   6.16 mV (0.51%)    2%     ``u_fft.u_bank3.rdata[34]`` (1918.1, 2022.8)
+VSS    5.53 mV (0.46%)   6.91 mV (0.58%)    2%     ``clk_delay_119`` (1391.2, 1632.7)
+=====  ================  =================  =====  ==============================================
 
-The drop at 1 x is the ir check's worst case in ``ir/VDD.log`` and
-``ir/VSS.log``. ``scripts/ir_picture.py`` prints it with the worst pin and
-the figure at 1.25 x from ``ir/NET.voltage.csv``::
-
-   python3 scripts/ir_picture.py RUN/ir/VDD.voltage.csv runs/ir_vdd.png
-   python3 scripts/ir_picture.py RUN/ir/VSS.voltage.csv build/ir_vss.png --net VSS --supply 0
+The drop at 1 x is the ir check's item text. ``make ir-picture``
+(``scripts/ir_picture.py``) draws the VDD drop from ``ir/VDD.voltage.csv``:
 
 .. figure:: ../runs/ir_vdd.png
 
-   VDD drop of run E at the workload's load. Each pixel (9.5 um) shows its
-   worst pin, grey holds no pin and the cross marks the worst pin. The
+   VDD drop of sign-off 3 at the workload's load. Each pixel (9.5 um) shows
+   its worst pin, grey holds no pin and the cross marks the worst pin. The
    blank rectangles are the SRAMs.
 
-The VDD drop is largest in the northern logic band and reaches 2.17 mV in
-the southern one. The worst VSS pin lies in the clock root at the
-centre of the die, where the buf_16 drivers ``clk_branch_pass``,
-``clk_branch_acc``, ``clk_divider`` and ``clk_trunk_6`` share a row.
+The worst VSS pin lies in the clock root at the centre of the die, where
+the buf_16 drivers ``clk_branch_acc`` and ``clk_divider`` share the row at
+y = 1,633 um, with ``clk_branch_pass``, ``clk_branch_free``,
+``clk_forward`` and ``clk_trunk_6`` in the rows beside it.
 
 Current density at 1.25 times the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-We ran the own check as ``make current-density`` does, on run E's folder::
-
-   python3 scripts/current_density.py --run RUN --config signoff/epu_chip.toml \
-     > build/signoff/own/current-density.log
-
-It passed with no element over 70% of the DC limit at 1.25 times the load.
-The table gives the worst element of each layer, as a share of the DC
-limit.
+``make current-density`` ran on sign-off 3's folder as one of the own
+checks. It passed with no element over 70% of the DC limit at 1.25 times
+the load. The table gives the worst element of each layer, as a share of
+the DC limit.
 
 ==============  ==========  ==========  ==================================================
 Layer           VDD         VSS         Worst element
 ==============  ==========  ==========  ==================================================
-Metal1          29.3%       45.6%       VSS rail at (1361 to 1365, 1633), 0.44 um wide
-Via1 to Via4    6.4%        10.0%       VSS stack at (1353, 1633), 5 cuts each
-Metal5          14.8%       10.1%       VDD strap over a macro at (1873 to 1894, 2693), 2 um
-TopVia1         21.8%       23.9%       VSS at (565, 1742), 2 cuts
-TopMetal1       17.1%       7.7%        VDD west ring beside its feed point, 4.1 um strip
+Metal1          29.2%       44.1%       VSS rail at (1361 to 1365, 1633), 0.44 um wide
+Via1 to Via4    6.4%        9.7%        VSS stack at (1353, 1633), 5 cuts each
+Metal5          14.7%       10.1%       VDD strap over a macro at (1873 to 1894, 2693), 2 um
+TopVia1         21.8%       24.0%       VSS at (565, 1742), 2 cuts
+TopMetal1       17.2%       7.7%        VDD west ring beside its feed point, 4.1 um strip
 TopVia2         2.1%        2.1%        VDD at (1992, 2907) beside its feed point, 10 cuts
 TopMetal2       2.9%        9.0%        VSS north pad link beside its feed point, 4.7 um strip
-Pad metal       under 0.1%  under 0.1%  bond pads and pad-ring pins, Metal3 to TopMetal2
+Pad metal       under 0.1%  under 0.1%  bond pads and pad-ring pins, Metal2 to TopMetal2
 ==============  ==========  ==========  ==================================================
 
 The Metal1 rails lead because each rail carries its row of cells to the
 next via stack. The worst one is the VSS rail of the clock root, beside
-the worst VSS pin above. The same rail was worst in run B, at 31.8%.
+the worst VSS pin above.
 
 Hand-off views
 --------------
 
-``make views`` writes these from the final layout (``build/final``), the
-same DEF that sign-off reads. Each corner's session loads that corner
-alone, because a session with several corners gives the fast view the
-slow corner's clock-to-output.
-
-=================================  =============================================
-File in ``build/views``            Made by
-=================================  =============================================
-``epu_chip.gds``                   copy of ``build/final/epu_chip.gds``
-``epu_chip.lef``                   write_abstract_lef -bloat_occupied_layers
-``epu_chip.v``                     write_verilog, every instance
-``epu_chip.func.sdc``,             write_sdc after each mode's constraints,
-``epu_chip.shift.sdc``             with the clocks propagated
-``epu_chip_CORNER.spef``           extract_parasitics with the kit's OpenRCX
-                                   rules: max for slow, nom for typical, min
-                                   for fast
-``epu_chip_CORNER.lib``            write_timing_model in func mode, from the
-                                   func constraints without set_driving_cell
-=================================  =============================================
-
-CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. Note that
-write_timing_model leaves out the exceptions with -to (scan_out, irq and
-fault), so the model is tighter there than sign-off. The written SDC
-drops the comments, and the reasons for each exception stay in
-``constraints/``.
-
-The own checks of the second whole run read the views of its final
-layout (``runs/signoff_second.rst``). In run E's layout no name is both an
-instance and a net, so the renaming of run B is no longer needed.
+The views and the run they come from are listed in ``integration.rst``.
