@@ -161,3 +161,39 @@ Faults
 fault is the OR of the sticky fault bits in STATUS (TRIG_EARLY, FIFO_OVF,
 TABLE_BUSY and RESET_DROP). Writing 1 to a bit clears it. A fault does not
 stop the measurements.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final layout in ``build/final``,
+the DEF and GDS that sign-off reads, into ``build/views``. The views
+of the current layout are those of sign-off 3, the whole ``make signoff``
+on a clean checkout of commit 6a961ac (``runs/signoff_third.rst``). Each corner's
+timing view is written in a session that loads that corner alone, because
+a session with several corners gives the fast view the slow corner's
+clock-to-output.
+
+=================================  ===========================================  ==========================================
+File                               Made by                                      For
+=================================  ===========================================  ==========================================
+``epu_chip.gds``                   the GDS stage: the layout with the kit's     tape-out; the chip as drawn
+                                   cells and bond pads, seal ring and fill
+``epu_chip.lef``                   write_abstract_lef -bloat_occupied_layers    package and board planning: outline, pad
+                                                                                pins on TopMetal2, obstructions
+``epu_chip.v``                     write_verilog                                gate-level simulation and timing
+``epu_chip.pg.v``                  write_verilog -include_pwr_gnd               LVS and power-aware simulation, with the
+                                                                                VDD, VSS, IOVDD and IOVSS pins
+``epu_chip.func.sdc``,             write_sdc after each mode's constraints,     timing the chip in its application
+``epu_chip.shift.sdc``             clocks propagated                            (func) and on the tester (shift)
+``epu_chip_CORNER.spef``           extract_parasitics with the kit's pattern    timing with the netlist
+                                   rules, capacitance times 1.12, 1.00 and
+                                   0.88 at slow, typ and fast, as sign-off
+``epu_chip_CORNER.lib``            write_timing_model in func mode, from the    timing the chip as one cell in a board
+                                   func constraints without set_driving_cell    or module model
+=================================  ===========================================  ==========================================
+
+CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. Note that
+write_timing_model leaves out the exceptions with -to (scan_out, irq and
+fault), so the model is tighter there than sign-off. The written SDC has no
+comments, and the reason for each exception stays in ``constraints/``.
+``doc/timing.rst`` is generated from the netlist, SDC and SPEF views.
