@@ -14,13 +14,16 @@ Running it
 =========================  ==================================================
 Command                    What it does
 =========================  ==================================================
-``make signoff``           synth, floorplan, pdn, place, cts, route, gds and
-                           views, then ``signoff run signoff/epu_chip.toml``
+``make signoff``           synth, floorplan, pdn, place, cts, route, eco, gds
+                           and views, then ``signoff run signoff/epu_chip.toml``
                            and ``make own-checks``; prints a summary
 ``make own-checks``        every own check, each to
                            ``build/signoff/own/CHECK.log``
 ``make views``             the hand-off views in ``build/views``
 ``make current-density``   current density of the last sign-off run
+``make power-split``       power of the last sign-off run by part of the chip
+``make ir-picture``        picture of that run's VDD drop (``runs/ir_vdd.png``)
+``make final-picture``     picture of the final layout (``runs/layout.png``)
 =========================  ==================================================
 
 ``make signoff`` fails unless the command's verdict is SIGNOFF PASS or
