@@ -39,12 +39,12 @@ Targets
 Setup is timed at the slow corner and hold at the slow and fast corners.
 Power, drop and current density are taken at the typical corner, where the
 command computes the workload's power. Every figure below comes from
-sign-off 4, the release run: the whole ``make signoff`` on a clean checkout of commit
-3f0964e (``runs/signoff_fourth.rst``), and from the own checks that it ran
+sign-off 5, the release run: the whole ``make signoff`` on a clean checkout of commit
+8e9a019 (``runs/signoff_fifth.rst``), and from the own checks that it ran
 on its layout.
 
 ======================  ==================  ======================  ===================================
-Target                  Limit               Check                   Sign-off 4
+Target                  Limit               Check                   Sign-off 5
 ======================  ==================  ======================  ===================================
 Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
                                                                     lockup latch borrows time
@@ -84,7 +84,7 @@ because the SDC's board driver (sg13g2_buf_4) takes 2.4 ns to charge about
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slack check of sign-off 4 times each mode at each corner with its own
+The slack check of sign-off 5 times each mode at each corner with its own
 extraction and 5% OCV. Its worst slack, in ns:
 
 =====  ===============  ======  ======
@@ -185,7 +185,7 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-The worst element of each layer in sign-off 4 is given in the next
+The worst element of each layer in sign-off 5 is given in the next
 section.
 
 IR drop and current density at the peak workload
@@ -193,7 +193,7 @@ IR drop and current density at the peak workload
 
 The power and ir checks load the grid with the chip's power over one pass
 of the workload bench, the busiest stretch of a measurement. Every figure
-in this section comes from sign-off 4, at the typical corner
+in this section comes from sign-off 5, at the typical corner
 (typ_1p20V_25C) in func mode.
 
 Power window
@@ -271,7 +271,7 @@ The drop at 1 x is the ir check's item text. ``make ir-picture``
 
 .. figure:: ../runs/ir_vdd.png
 
-   VDD drop of sign-off 4 at the workload's load. Each pixel (9.5 um) shows
+   VDD drop of sign-off 5 at the workload's load. Each pixel (9.5 um) shows
    its worst pin, grey holds no pin and the cross marks the worst pin. The
    blank rectangles are the SRAMs.
 
@@ -283,7 +283,7 @@ y = 1,633 um, with ``clk_branch_pass``, ``clk_branch_free``,
 Current density at 1.25 times the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make current-density`` ran on sign-off 4's folder as one of the own
+``make current-density`` ran on sign-off 5's folder as one of the own
 checks. It passed with no element over 70% of the DC limit at 1.25 times
 the load. The table gives the worst element of each layer, as a share of
 the DC limit.

@@ -24,7 +24,8 @@ bond pads, first ECO        ECO and GDS         0.000      0.000      +0.076   0
 ECO, scaled extraction     ECO and GDS         0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   closure.rst
 timing report, scaled      hand-off views      0.000      0.000      +0.065   n/a       n/a    n/a                         closure.rst
 sign-off 3, record fails   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_third.rst
-sign-off 4, release run    sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fourth.rst
+sign-off 4, on 3f0964e     sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fourth.rst
+sign-off 5, release run    sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fifth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -45,5 +46,9 @@ The first ECO row failed the electrical check at one memory pin. In the
 sign-off 3 row every check that judges the chip passed and only the record
 check failed, and its DRC column counts the markers that the sign-off
 command counts.
-Sign-off 4 is the release run of release 1.0: SIGNOFF OPEN, with every
-check passed but routing's ``tool:`` row, and every own check passed.
+Sign-off 4 ran on commit 3f0964e, whose build inputs are those of the
+release commit. Sign-off 5 is the release run of release 1.0: the same
+``make signoff`` on a clean checkout of the release commit 8e9a019 (tag
+``release-1.0``), with the same layout and figures. Both ended SIGNOFF
+OPEN, with every check passed but routing's ``tool:`` row, and every own
+check passed.

@@ -18,8 +18,10 @@ Every figure of the report equals sign-off 3's, apart from the bench's
 simulation time (32.9 s against 32.1 s).
 
 The verdict was SIGNOFF OPEN (exit 0): 29 checks passed, routing is open
-on its ``tool:`` row, and nothing failed. This is the release run of
-release 1.0.
+on its ``tool:`` row, and nothing failed. The release commit 8e9a019
+differs from 3f0964e only in its record of this run; sign-off 5
+(``signoff_fifth.rst``) repeats the run on a clean checkout of 8e9a019
+itself and is the release run of release 1.0.
 
 =========================================  =======================================
 Result                                     Checks
