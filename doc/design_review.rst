@@ -89,7 +89,7 @@ Findings of the first review
      - In the bands the rails are fed from TopMetal1 straps by via stacks;
        Metal5 straps stay over the macros.
      - The grid and ir checks of sign-off 5, and the current-density script
-       on its supply currents (44.1% of the DC limit at 1.25 times the load,
+       on its supply currents (44.1% of the DC limit at 1.25 times the load, an estimate,
        every layer and via read).
      - passes in sign-off 5 (grid, ir, current-density)
    * - R8

@@ -52,9 +52,9 @@ Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +20.23 ns (s
 Hold, both modes        >= 0, slow and      ``slack``               +0.076 ns (shift, fast), +0.098 ns
                         fast corners                                (func, fast)
 Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.16 mV (0.51%), VSS 6.91 mV
-                        1.25 x the load                             (0.58%) at 1.25 x
-Current density         70% of the DC       ``current_density.py``  44.1% of DC (VSS Metal1 rail)
-                        limit at 1.25 x
+                        1.25 x the load                             (0.58%) at 1.25 x; estimates
+Current density         70% of the DC       ``current_density.py``  44.1% of DC (VSS Metal1 rail);
+                        limit at 1.25 x                             estimate
 core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     2.914 ns from the pad cell's
                         the pad                                     input (slow)
 core_clk skew           <= 0.6 ns           ``clock_check.tcl``     0.430 ns (slow)
@@ -223,14 +223,15 @@ the split of the SRAMs:
 Part              Power (mW)  Rail
 ================  ==========  ===================================
 Standard cells    32.11       VDD and VSS
-SRAMs, 12         41.69       VDD and VSS
-Core load         73.80       VDD and VSS, as the ir check loads each
+SRAMs, 12         41.69       VDD and VSS; estimate
+Core load         73.80       VDD and VSS, as the ir check loads
+                              each; estimate
 Pads              12.40       pads' own, left out of the ir check
-Total             86.19       power_mw
+Total             86.19       power_mw; estimate
 ================  ==========  ===================================
 
 =========================================  ==========  ==========
-SRAMs                                      Macro       Power (mW)
+SRAMs, estimates                           Macro       Power (mW)
 =========================================  ==========  ==========
 FFT banks ``u_fft.u_bank0`` to ``bank3``   1P_1024x64  36.55
 Twiddle table ``u_tables.u_twid``          1P_1024x32  3.91
@@ -238,10 +239,19 @@ Curve, map and window tables               1P_1024x32  1.03
 Accumulators ``u_acc.u_acc0`` to ``acc3``  2P_1024x32  0.21
 =========================================  ==========  ==========
 
-The kit ships every SRAM's Liberty at the slow, typical and fast corners,
-each with its power tables, so the SRAM figures rest on the kit's typical
-view as the cells' do and are not estimates. Note that the activity comes
-from a run without cell delays, so glitch power is left out.
+The SRAM figures are estimates, and so is every figure that includes
+them: the core load and total above, the static drop below and the
+current density at 1.25 times the load. The SRAM power rests on the kit's
+SRAM Liberty at the typical corner, whose power data, as read from the
+kit's files, are one scalar energy for each pin and condition, with no
+dependence on slew or load and none on the clock pins. The same arcs in
+the kit's fast files differ from the typical ones by factors from 0.2 to
+over 200, so the data do not scale over the corners as characterized
+tables would. The ir check also takes each SRAM as its LEF abstract: the
+SRAM's current enters at its supply pins, and its own grid is not
+analysed. The standard cells' power comes from the kit's characterized
+tables. The activity comes from a run without cell delays, so glitch power
+is left out.
 
 Two pads take almost all of the pads' 12.40 mW. One is echo_clk. The other
 is scan_out[0], because chain 0 ends on ``u_clk_rst.div_phase``, which
@@ -257,7 +267,8 @@ analysed, since they feed no logic cell or macro. Static drop is linear in
 the load, so the drop at 1.25 times the load is the check's figure times
 1.25. The locked limit ir_drop_pct of 1.6% (19.2 mV) at the workload's
 load in ``signoff/epu_chip.limits.toml`` is therefore the specification's
-limit of 2% of 1.2 V (24 mV) at 1.25 times the load.
+limit of 2% of 1.2 V (24 mV) at 1.25 times the load. The drops below are
+estimates, since the core load includes the SRAMs' estimated power.
 
 =====  ================  =================  =====  ==============================================
 Rail   Drop at 1 x       Drop at 1.25 x     Limit  Worst pin
@@ -286,7 +297,8 @@ Current density at 1.25 times the load
 ``make current-density`` ran on sign-off 5's folder as one of the own
 checks. It passed with no element over 70% of the DC limit at 1.25 times
 the load. The table gives the worst element of each layer, as a share of
-the DC limit.
+the DC limit. The shares are estimates, since the currents include the
+SRAMs' estimated power.
 
 ==============  ==========  ==========  ==================================================
 Layer           VDD         VSS         Worst element

@@ -84,7 +84,7 @@ reset-xcheck             PASS    9 control outputs known from 200 to 5,200 ns
 clock-check              PASS    insertion 2.914 ns from the pad, skew 0.430 ns
                                  (slow)
 tm2-spacing              PASS    no pair of wide TopMetal2 lines too close
-current-density          PASS    44.1% of the DC limit at 1.25 times the load
+current-density          PASS    44.1% of the DC limit at 1.25 x, an estimate
 floorplan-check          PASS    utilization 53.6%, 4,099 scan flops
 signal-layers            PASS    42,829 routed signal nets on Metal1 to Metal5
 =======================  ======  ==============================================
