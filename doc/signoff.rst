@@ -85,7 +85,10 @@ Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
 The slack check of sign-off 5 times each mode at each corner with its own
-extraction and 5% OCV. Its worst slack, in ns:
+extraction and 5% OCV. At the fast corner the kit ships the SRAM Liberty
+at 1.32 V and -55 C only, so the flow and the slack check (as its
+``timing/*/fast_1p32V_m40C/sta.tcl`` scripts show) read that view beside
+the cells' and pads' -40 C views. Its worst slack, in ns:
 
 =====  ===============  ======  ======
 Mode   Corner           Setup   Hold
