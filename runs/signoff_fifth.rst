@@ -71,7 +71,10 @@ At the start of the session, ``signoff run signoff/epu_chip.toml --only
 routing --out build/signoff-route3`` was run once more on the same layout
 with version 1.6d, as the ``tool:`` row asks. Its top_layer item failed in
 the same way on the same 54 ports (SIGNOFF PARTIAL, routing open), so the
-row stays in ``signoff/pending``.
+row stays in ``signoff/pending``. After the run, ``--only routing --out
+build/signoff-route4`` was run on the same layout once more, again with
+version 1.6d: the top_layer item failed on the same 54 ports with the same
+text, the other four routing items passed (140 s), and the row stays.
 
 The own checks all passed on the run's layout and views, with sign-off 4's
 figures:
