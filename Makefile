@@ -30,7 +30,7 @@ SIGNOFF_CONFIG := signoff/$(TOP).toml
 
 .PHONY: all synth equivalence ci clean files check-files flow-checks FORCE \
   ci-check-files ci-bench ci-mutants ci-place ci-flow-checks ci-equivalence-place ci-early \
-  ci-floorplan-check
+  ci-floorplan-check ci-antenna-strict-test
 all: synth
 
 include tools/tools.mk
@@ -79,6 +79,7 @@ include flow/flow.mk
 -include flow/backend.mk
 -include flow/finish.mk
 -include flow/views.mk
+-include flow/antenna.mk
 else
 floorplan place:
 	@echo "flow/flow.mk is missing, so there is no layout flow yet"; exit 1
@@ -139,7 +140,7 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(EQUIV_NETLIST)
 # Each step runs even when an earlier one failed, and the summary counts
 # them. The mutants, with MUTANTS=1, run only on a bench that passes.
 CI_STEPS := check-files model bench $(if $(filter 1,$(MUTANTS)),mutants) place flow-checks \
-  equivalence-place early floorplan-check
+  equivalence-place early floorplan-check antenna-strict-test
 
 ci:
 	@passed=0; failed=0; \
@@ -177,6 +178,8 @@ ci-early: $(PLACE_DEF)
 
 ci-floorplan-check:
 	$(MAKE) --no-print-directory floorplan-check
+
+ci-antenna-strict-test: antenna-strict-test
 
 # SIGN-OFF
 # The chip is built to GDS and its views are written, then the sign-off

@@ -143,6 +143,40 @@ Target               Script                          Reads
 
 The scan and reset checks are described in ``test.rst``.
 
+Strict antenna rules
+~~~~~~~~~~~~~~~~~~~~
+
+The sign-off command's antenna check runs check_antennas on the routed
+wires, from the LEF's antenna values, and its drc check leaves the antenna
+rules aside, so no check of the command reads antennas in the GDS. The
+kit's antenna deck counts a net as protected when any diffusion joins it,
+at whatever layer: it then allows a cumulative metal ratio of 20,000
+(Ant.e) in place of 200 (Ant.b). A gate whose net is built up on Metal2 and
+joins its driver only through Metal3 is charged while Metal2 is etched, yet
+passes that deck. ``make antenna-strict`` (``scripts/antenna_strict.sh``)
+runs a copy of the kit's deck, written at run time into the build folder
+with four edits: each layer's ratio counts zero only where a diode of over
+0.16 um2 is joined at that layer, and no net is treated as protected when
+the rules are applied, so every net is held to Ant.b (200) and Ant.d (20).
+The script fails when an edit does not land in the kit's deck, when
+klayout ends with an error, and when the report lacks any of the deck's 31
+categories (``scripts/antenna_report.py``). It takes about 80 minutes on
+this die, single-threaded for the most part, so it is not one of the own
+checks of ``make signoff``.
+
+``make antenna-strict-test``, a CI step, runs it on three small layouts
+that ``scripts/antenna_bad_case.py`` draws from the kit's sg13g2_inv_1:
+
+=======  ===================================================  =========================
+Case     Layout                                               Result
+=======  ===================================================  =========================
+bad      pin A on a 406 um2 Metal2 plate, no driver           fails, 12 markers
+                                                              (Ant.b, Metal2 and up)
+driven   the same, driven by a second inverter whose output   fails, 12 markers; the
+         joins the plate only through a Metal3 bridge         kit's deck passes it
+good     the inverter alone                                   passes
+=======  ===================================================  =========================
+
 Current density
 ~~~~~~~~~~~~~~~
 
