@@ -26,6 +26,7 @@ timing report, scaled      hand-off views      0.000      0.000      +0.065   n/
 sign-off 3, record fails   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_third.rst
 sign-off 4, on 3f0964e     sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fourth.rst
 sign-off 5, release run    sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fifth.rst
+strict antenna, release    antenna deck, GDS   n/a        n/a        n/a      n/a       0      release layout              antenna_strict.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -52,3 +53,6 @@ release commit. Sign-off 5 is the release run of release 1.0: the same
 ``release-1.0``), with the same layout and figures. Both ended SIGNOFF
 OPEN, with every check passed but routing's ``tool:`` row, and every own
 check passed.
+The strict antenna row ran the kit's antenna deck, made stricter at run
+time, on sign-off 5's final GDS; its DRC column counts that deck's
+markers.

@@ -1,0 +1,61 @@
+Strict antenna rules on the release layout
+==========================================
+
+Why
+---
+
+The sign-off command's antenna check runs check_antennas on the routed
+wires from the LEF's antenna values, and its drc check leaves antennas
+aside. The kit's antenna deck, which no check of the command runs on our
+GDS, counts a net as protected when any diffusion joins it at any layer,
+and then allows a cumulative metal ratio of 20,000. A net that is built up
+on a lower metal and joins its driver only through a higher one escapes
+both. The command's notes on this kit give a stricter copy of the deck for
+such nets. These runs apply it to the release layout, the final GDS of
+sign-off 5 (``signoff_fifth.rst``), with seal ring and fill.
+
+Runs
+----
+
+==========================  =========================  ===========  ========  =========  =======
+Run                         Deck                       Start (UTC)  Time      Peak RSS   Markers
+==========================  =========================  ===========  ========  =========  =======
+by hand, 2026-12-26         kit deck with the four     09:20        1 h 18 m  2.9 GB     0
+                            edits, written to a
+                            scratch folder
+``antenna_strict.sh``,      the same edits, by the     10:52        1 h 18 m  2.6 GB     0
+2026-12-26                  committed script
+==========================  =========================  ===========  ========  =========  =======
+
+The first run used the edits by hand (``sed`` on the kit's deck into a
+scratch folder, ``klayout -b -r`` with ``threads=4``) on
+``build/views/epu_chip.gds`` of sign-off 5, which is byte for byte that
+run's ``build/final/epu_chip.gds``. The second ran the committed
+``scripts/antenna_strict.sh`` of commit eb8acb6 on the release run's
+``build/final/epu_chip.gds`` with four threads, as ``make antenna-strict``
+does.
+
+The deck read 93,733,577 polygons (10,270,115 on Activ, 8,207,224 on
+GatPoly, fill included). Each of the 13 connection steps, Metal1 to
+TopMetal2, took 3 to 8 minutes on one core for the most part; the rules
+themselves took under two minutes. Both runs wrote the deck's 31
+categories with no marker in any. The second run's output::
+
+    antenna_strict: /var/cache/epu-rel5/final/epu_chip.gds, top cell epu_chip, 4 threads
+    antenna_report: PASS, no marker in 31 rules
+
+The peak memory of the first run is that of ``/usr/bin/time -v``; that of
+the second is the highest figure of the deck's own log.
+
+What it shows
+-------------
+
+With each layer's ratio counted only where a diffusion is joined at that
+layer, no net of the release layout exceeds Ant.b (cumulative metal area
+over gate area, 200) or Ant.d (cumulative via area, 20) on any layer, and
+the deck's other antenna rules have no marker either.
+
+The check was seen to fail on the small layouts of ``make
+antenna-strict-test`` (``doc/signoff.rst``), one of which the kit's deck
+passes. It is not part of ``make signoff``, so sign-off 5's record does
+not include it; this record is its only run on the release layout.
