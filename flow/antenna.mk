@@ -1,16 +1,12 @@
 # STRICT ANTENNA RULES
-# The kit's antenna deck, made stricter at run time (scripts/antenna_strict.sh),
-# on the final GDS: a driver's diffusion protects a net only from the layer
-# that joins it on. It takes about 80 minutes on this die, so it is not one
-# of the own checks of make signoff. No stage reads this file.
+# About 80 minutes on this die, so it stays out of make signoff.
 .PHONY: antenna-strict antenna-strict-test
 
 antenna-strict: $(FINAL_GDS)
 	scripts/antenna_strict.sh $(FINAL_GDS) $(TOP) $(FINAL_DIR)/antenna $(THREADS)
 
-# The check must fail on a gate with a Metal2 plate and no driver, and on
-# the same gate whose driver joins it only through Metal3, which the kit's
-# deck passes; it must pass on the gate alone.
+# The check must fail on a floating Metal2 plate and on one driven only
+# through Metal3, which the kit's deck passes, and pass on the cell alone.
 ANTENNA_TEST_DIR := $(BUILD)/antenna-test
 
 antenna-strict-test:

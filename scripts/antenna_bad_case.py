@@ -1,28 +1,18 @@
-"""Write a small GDS on which the strict antenna check must fail.
-
-One sg13g2_inv_1, taken from the kit's cell library at run time, with its
-input pin A joined through a Via1 to a square Metal2 plate. With no driver
-on that net, no diffusion protects the gate (0.24 um2), so a 20 um plate
-gives a Metal2 ratio of about 1,650 against the limit of 200. --plate 0
-leaves out the plate and the via, for the case that must pass.
-
---driver adds a second sg13g2_inv_1 whose output Y joins the plate only
-through a Metal3 bridge. The kit's deck then counts the net as protected
-by the driver's diffusion and allows a ratio of 20,000, while on Metal2,
-where the plate is made, no diffusion protects the gate yet: the strict
-deck must still fail, from Metal2 up, since the deck sums each layer's ratio
-into the cumulative one.
-"""
+#!/usr/bin/env python3
 import argparse
 import os
 import sys
 
 import klayout.db as db
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(
+    description="Write a GDS with one sg13g2_inv_1 whose pin A joins a Metal2 plate through a Via1. "
+                "With no driver, no diffusion protects the gate, so the strict antenna check must fail.")
 parser.add_argument("out", help="GDS to write")
 parser.add_argument("--plate", type=float, default=20.0, help="side of the Metal2 plate in um, 0 for none")
-parser.add_argument("--driver", action="store_true", help="add a driver joined through Metal3 only")
+parser.add_argument("--driver", action="store_true",
+                    help="add a second inverter whose output joins the plate only through a Metal3 bridge, "
+                         "which the kit's deck passes")
 parser.add_argument("--top", default="antenna_case")
 args = parser.parse_args()
 

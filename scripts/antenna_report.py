@@ -1,8 +1,4 @@
-"""Count the markers of the strict antenna deck's report (antenna_strict.sh).
-
-Exit 0 with no marker, 1 with markers, 2 when the report is missing or
-lacks a category that the deck writes.
-"""
+#!/usr/bin/env python3
 import argparse
 import collections
 import sys
@@ -14,7 +10,9 @@ EXPECTED = (["Ant.a", "Ant.c", "Ant.g", "Ant.h", "Ant.i"]
             + [f"Ant.{rule}_{metal}" for metal in METALS for rule in "be"]
             + [f"Ant.{rule}_{via}" for via in VIAS for rule in "df"])
 
-parser = argparse.ArgumentParser(description=__doc__)
+parser = argparse.ArgumentParser(
+    description="Count the markers of the strict antenna deck's report. Exit 0 with no marker, 1 with "
+                "markers, 2 when the report is missing or lacks a category that the deck writes.")
 parser.add_argument("report", help="the deck's .lyrdb file")
 parser.add_argument("--list", type=int, default=10, help="markers to print")
 args = parser.parse_args()

@@ -1,44 +1,36 @@
 #!/usr/bin/env bash
-# Antenna rules on a GDS with the kit's antenna deck made stricter: a
-# driver's diffusion protects a net only on the layers at and below the one
-# that joins it to the gate, never through a higher metal. The kit's deck
-# counts a net as protected when any diffusion joins it at any layer, and
-# then allows cumulative ratios of 20,000 (Ant.e, metal) and 500 (Ant.f,
-# via); this copy holds every net to the unprotected limits, 200 (Ant.b)
-# and 20 (Ant.d), on each layer that no diode of over 0.16 um2 reaches.
-#
-# The strict deck is written into OUT_DIR at run time from the kit's deck;
-# no kit file is kept in the repository.
-#
-# usage: scripts/antenna_strict.sh GDS TOP OUT_DIR [THREADS]
-# exit: 0 no marker, 1 markers, 2 the check could not run
 set -uo pipefail
 
 fail() { echo "antenna_strict: $*"; exit 2; }
 
 [ $# -ge 3 ] || fail "usage: antenna_strict.sh GDS TOP OUT_DIR [THREADS]"
-gds=$1; top=$2; out=$3; threads=${4:-4}
+gds=$1
+top=$2
+out=$3
+threads=${4:-4}
 [ -f "$gds" ] || fail "no GDS at $gds"
 [ -n "${PDK_ROOT:-}" ] || fail "PDK_ROOT is not set"
 decks=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 [ -f "$decks/antenna.drc" ] || fail "no antenna deck at $decks/antenna.drc"
 command -v klayout > /dev/null || fail "klayout is not on the path"
 
-mkdir -p "$out"
 # klayout resolves relative paths from the deck's folder.
-gds=$(realpath "$gds"); out=$(realpath "$out")
+mkdir -p "$out"
+gds=$(realpath "$gds")
+out=$(realpath "$out")
 rm -f "$out/antenna.lyrdb" "$out/strict.drc"
 
 # STRICT DECK
-# Each ratio counts zero only where a diode of over 0.16 um2 is joined at
-# that layer, and no net is treated as protected when the rules are applied.
+# The kit's deck takes a net as protected when a diffusion joins it on any
+# layer, and then allows a ratio of 20,000. The copy counts a layer's ratio
+# as zero only where a diode of over 0.16 um2 is joined at that layer, and
+# holds every net to the unprotected limits (Ant.b 200, Ant.d 20).
 sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
     -e 's/{ var =>/{ "d" => diode, var =>/' \
     -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
     -e "s|^ *script_dir = .*|script_dir = '$decks'|" \
     "$decks/antenna.drc" > "$out/strict.drc" || fail "cannot write $out/strict.drc"
 
-# Every edit must have landed, or the kit's deck has changed under it.
 grep -q "put('has_diode', 0)" "$out/strict.drc" || fail "the diode flag edit did not apply"
 grep -q '{ "d" => diode, var =>' "$out/strict.drc" || fail "the per-layer diode edit did not apply"
 grep -q "area(d) > 0.16 ? 0 : area(#{var})" "$out/strict.drc" || fail "the per-layer ratio edit did not apply"
