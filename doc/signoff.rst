@@ -177,6 +177,10 @@ driven   the same, driven by a second inverter whose output   fails, 12 markers;
 good     the inverter alone                                   passes
 =======  ===================================================  =========================
 
+It also stopped with status 2 on a missing GDS, on a missing report, and
+on a copy of the release layout's report with the Ant.d_Via3 category cut
+out.
+
 On the release layout, the final GDS of sign-off 5 with seal ring and fill,
 it found no marker in any of the 31 categories, in 1 hour 18 minutes
 (``runs/antenna_strict.rst``).
