@@ -75,6 +75,8 @@ row stays in ``signoff/pending``. After the run, ``--only routing --out
 build/signoff-route4`` was run on the same layout once more, again with
 version 1.6d: the top_layer item failed on the same 54 ports with the same
 text, the other four routing items passed (140 s), and the row stays.
+A third routing-only run on the release layout (``--out
+build/signoff-route5``, version 1.6d, 152 s) gave the same result.
 
 The own checks all passed on the run's layout and views, with sign-off 4's
 figures:
