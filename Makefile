@@ -105,8 +105,9 @@ $(FLOW_CHECKS_DIR)/passed: $(FLOW_CHECKS_DIR)/inputs.sha256
 $(FLOW_CHECKS_DIR)/$(TOP).v: $(FLOW_CHECKS_DIR)/passed
 
 # EQUIVALENCE
-# The synthesized netlist is checked with scan_en free. The placed netlist
-# carries the scan chains, so scan_en is held at 0 and scan_out is left out.
+# The synthesized netlist is checked with scan_en free. The placed and final
+# netlists carry the scan chains, so scan_en is held at 0 and scan_out is
+# left out. The final one is the hand-off netlist of make views.
 EQUIV_STAGE ?= synth
 EQUIV_DIR := $(BUILD)/equivalence/$(EQUIV_STAGE)
 ifeq ($(EQUIV_STAGE),synth)
@@ -117,8 +118,12 @@ else ifeq ($(EQUIV_STAGE),place)
 EQUIV_NETLIST := $(FLOW_CHECKS_DIR)/$(TOP).v
 EQUIV_CONSTANTS := scan_en: 0
 EQUIV_REMOVE_PORTS := scan_out
+else ifeq ($(EQUIV_STAGE),final)
+EQUIV_NETLIST := $(BUILD)/views/$(TOP).v
+EQUIV_CONSTANTS := scan_en: 0
+EQUIV_REMOVE_PORTS := scan_out
 else
-$(error EQUIV_STAGE is synth or place)
+$(error EQUIV_STAGE is synth, place or final)
 endif
 EQUIV_INPUTS := $(EQUIV_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_TOOL_FILES) tools/tools.mk $(LIB_SLOW)
 
