@@ -107,7 +107,8 @@ $(FLOW_CHECKS_DIR)/$(TOP).v: $(FLOW_CHECKS_DIR)/passed
 # EQUIVALENCE
 # The synthesized netlist is checked with scan_en free. The placed and final
 # netlists carry the scan chains, so scan_en is held at 0 and scan_out is
-# left out. The final one is the hand-off netlist of make views.
+# left out. The final one is the hand-off netlist of make views, whose bond
+# pads, pad fillers and corners have no logic and are left out.
 EQUIV_STAGE ?= synth
 EQUIV_DIR := $(BUILD)/equivalence/$(EQUIV_STAGE)
 ifeq ($(EQUIV_STAGE),synth)
@@ -122,10 +123,12 @@ else ifeq ($(EQUIV_STAGE),final)
 EQUIV_NETLIST := $(BUILD)/views/$(TOP).v
 EQUIV_CONSTANTS := scan_en: 0
 EQUIV_REMOVE_PORTS := scan_out
+EQUIV_REMOVE_CELLS := ^(bondpad_70x70|sg13g2_Corner|sg13g2_Filler[0-9]+)$$
 else
 $(error EQUIV_STAGE is synth, place or final)
 endif
-EQUIV_INPUTS := $(EQUIV_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_TOOL_FILES) tools/tools.mk $(LIB_SLOW)
+EQUIV_INPUTS := $(EQUIV_NETLIST) rtl/files.f $(RTL_FILES) $(EQUIV_TOOL_FILES) tools/tools.mk $(LIB_SLOW) \
+  scripts/remove_cells.awk
 
 equivalence: $(EQUIV_DIR)/passed
 
@@ -137,6 +140,8 @@ $(EQUIV_DIR)/passed: $(EQUIV_DIR)/inputs.sha256 $(EQUIV_NETLIST)
 	mkdir -p $(EQUIV_DIR)/in
 	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
 	$(if $(EQUIV_REMOVE_PORTS),$(call remove_ports,$(EQUIV_NETLIST),$(EQUIV_DIR)/in/net.v),cp $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v)
+	$(if $(EQUIV_REMOVE_CELLS),awk -v cells='$(EQUIV_REMOVE_CELLS)' -f scripts/remove_cells.awk \
+	  $(EQUIV_DIR)/in/net.v > $(EQUIV_DIR)/in/logic.v && mv $(EQUIV_DIR)/in/logic.v $(EQUIV_DIR)/in/net.v)
 	$(equivalence_reference)
 	$(equivalence_job)
 	$(equivalence_run)
