@@ -185,6 +185,21 @@ On the release layout, the final GDS of sign-off 5 with seal ring and fill,
 it found no marker in any of the 31 categories, in 1 hour 18 minutes
 (``runs/antenna_strict.rst``).
 
+Equivalence of the final netlist
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The rtl check of the sign-off command leaves 484 of its 15,360 compare
+points, in the FFT butterfly, on random cycles. ``make equivalence
+EQUIV_STAGE=final`` runs our own equivalence step on the hand-off netlist
+of ``make views``, with scan_en held at 0 and scan_out left out, and drops
+the bond pads, pad fillers and corners from its copy because they have no
+logic. On the release run's netlist it proved the design equal to the
+synthesis tool's reading of the RTL in 31 s, with none of 23,610 compare
+points left open. A copy with one xnor2 cell made an xor2 failed it
+(``runs/equivalence_final.rst``). The step is not one of the own checks of
+``make signoff``, since it stands beside the command's rtl check rather
+than for a target that the command leaves out.
+
 Current density
 ~~~~~~~~~~~~~~~
 

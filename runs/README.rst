@@ -27,6 +27,7 @@ sign-off 3, record fails   sign-off with GDS   0.000      0.000      +0.076   0 
 sign-off 4, on 3f0964e     sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fourth.rst
 sign-off 5, release run    sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fifth.rst
 strict antenna, release    antenna deck, GDS   n/a        n/a        n/a      n/a       0      release layout              antenna_strict.rst
+equivalence, final         final netlist       n/a        n/a        n/a      n/a       n/a    release netlist             equivalence_final.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -55,4 +56,5 @@ OPEN, with every check passed but routing's ``tool:`` row, and every own
 check passed.
 The strict antenna row ran the kit's antenna deck, made stricter at run
 time, on sign-off 5's final GDS; its DRC column counts that deck's
-markers.
+markers. The final equivalence row proved sign-off 5's hand-off netlist
+equal to the RTL with our own equivalence step.
