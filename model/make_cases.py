@@ -189,6 +189,19 @@ def noecho():
     return scene
 
 
+def quiet():
+    # The noise floor here comes mostly from the rounding in Load and the FFT,
+    # so after the LOGN term of eight chirps some bins lie below zero.
+    gauge, noise_rms = K_BAND, 0.2
+    bottom = Echo(20.0, 8)
+    noise = Noise(1001)
+    chirps = [chirp(gauge, [bottom], noise_rms, noise) for _ in range(8)]
+    bottom_level = 256 * math.log2((1024 * bottom.amplitude) ** 2)
+    threshold = round(bottom_level) - curve_units(10)
+    setup = standard_setup(gauge, 8, threshold, model.CTRL_LARGEST)
+    return Scene("quiet", chirps, setup, 1, truth={"echo": [gauge.bin(bottom.distance)]})
+
+
 def flank():
     gauge, noise_rms = K_BAND, 12
     false_echo = Echo(gauge.distance(400.0), 12000)
@@ -249,7 +262,7 @@ def build_scenes():
             full_scale("avg1", 1, 2, 2, 211),
             scale("scale1", 1), scale("scale16", 16), scale("scale5", 5),
             modes("modes_first", largest=False), modes("modes_largest", largest=True),
-            noecho(), flank(), halfbin(), sweep(), dropout()]
+            noecho(), quiet(), flank(), halfbin(), sweep(), dropout()]
 
 
 # FILES
