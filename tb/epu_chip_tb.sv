@@ -1334,6 +1334,7 @@ module epu_chip_tb;
     int first;
     int largest;
     int flank;
+    int quiet;
 
     watchdog_limit = 12.0e6;
     power_up();
@@ -1342,6 +1343,7 @@ module epu_chip_tb;
     load_scene("modes_first", first);
     load_scene("modes_largest", largest);
     load_scene("flank", flank);
+    load_scene("quiet", quiet);
 
     configure(noecho);
     measure(noecho, 0, setup_of(noecho, 7), FROM_MODEL, 1'b0);
@@ -1357,6 +1359,10 @@ module epu_chip_tb;
     // the flank of a stored false echo, with the map
     configure(flank);
     measure(flank, 0, setup_of(flank, 7), FROM_MODEL, 1'b0);
+
+    // a weak echo over eight chirps, whose floor is clamped to 0 in some bins
+    configure(quiet);
+    measure(quiet, 0, setup_of(quiet, 7), FROM_MODEL, 1'b0);
     check_quiet("modes done");
   endtask
 
