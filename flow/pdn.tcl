@@ -177,13 +177,19 @@ proc side_box {side a0 a1 d0 d1} {
   }
 }
 
-# Widest part of a0..a1 that no strap of the net on the layer, running
-# across the pad edge, comes within the clearance of.
-proc clear_window {net layer side a0 a1 clearance} {
+# Spans along the pad edge, widened by the clearance, of the net's straps
+# on the layer that run across the core edge on that side.
+proc strap_bands {net layer side clearance} {
+  upvar #0 cx0 cx0 cy0 cy0 cx1 cx1 cy1 cy1
   set bands {}
   foreach swire [$net getSWires] {
     foreach strap [$swire getWires] {
       if {[$strap isVia] || [$strap getTechLayer] ne $layer} {
+        continue
+      }
+      set outside [dict get [list south [expr {[$strap yMin] < $cy0}] north [expr {[$strap yMax] > $cy1}] \
+        west [expr {[$strap xMin] < $cx0}] east [expr {[$strap xMax] > $cx1}]] $side]
+      if {!$outside} {
         continue
       }
       if {$side in {south north} && [$strap getDX] < [$strap getDY]} {
@@ -193,9 +199,15 @@ proc clear_window {net layer side a0 a1 clearance} {
       }
     }
   }
+  return [lsort -integer -index 0 $bands]
+}
+
+# Widest part of a0..a1 that no strap of the net on the layer, running
+# across the pad edge, comes within the clearance of.
+proc clear_window {net layer side a0 a1 clearance} {
   set best {0 0}
   set start $a0
-  foreach band [lsort -integer -index 0 $bands] {
+  foreach band [strap_bands $net $layer $side $clearance] {
     lassign $band b0 b1
     if {$b1 <= $start || $b0 >= $a1} {
       continue
@@ -323,6 +335,48 @@ proc add_top_vias {block swire box_a box_b} {
   }
 }
 
+# Metal over 30 um wide needs slits (Slt.c), so each link is drawn as
+# fingers of 22 um or so, 6 um apart like the rings. A finger that crosses
+# a 20 um ring then leaves no 30 um square of metal. A strap of the link's
+# own net that crosses the window is kept as a finger of its own, with a
+# gap on each side, since a finger edge beside it would leave a notch. It
+# already lands on the ring by pdngen's vias.
+set finger_max [expr {round(22.0 * $dbu)}]
+set finger_gap [expr {round(6.0 * $dbu)}]
+
+proc fingers {net layer side a0 a1} {
+  upvar #0 finger_max finger_max finger_gap finger_gap dbu dbu
+  set pieces {}
+  set result {}
+  set start $a0
+  foreach band [strap_bands $net $layer $side 0] {
+    lassign $band b0 b1
+    if {$b1 <= $a0 || $b0 >= $a1} {
+      continue
+    }
+    lappend pieces [list $start [expr {$b0 - $finger_gap}]]
+    if {min($b1, $a1) - max($b0, $a0) >= round(5.0 * $dbu)} {
+      lappend result [list [expr {max($b0, $a0)}] [expr {min($b1, $a1)}] strap]
+    }
+    set start [expr {$b1 + $finger_gap}]
+  }
+  lappend pieces [list $start $a1]
+
+  foreach piece $pieces {
+    lassign $piece p0 p1
+    if {$p1 - $p0 < round(5.0 * $dbu)} {
+      continue
+    }
+    set count [expr {($p1 - $p0 + 2 * $finger_gap + $finger_max - 1) / ($finger_max + $finger_gap)}]
+    set width [expr {(($p1 - $p0 - ($count - 1) * $finger_gap) / $count) / 10 * 10}]
+    for {set i 0} {$i < $count} {incr i} {
+      set f0 [expr {$p0 + $i * ($width + $finger_gap)}]
+      lappend result [list $f0 [expr {$f0 + $width}] link]
+    }
+  }
+  return [lsort -integer -index 0 $result]
+}
+
 set vdd_net [$block findNet VDD]
 set vss_net [$block findNet VSS]
 set feeds {}
@@ -365,14 +419,17 @@ foreach inst [$block getInsts] {
 
   if {$master_name eq "sg13g2_IOPadVdd"} {
     set swire [odb::dbSWire_create $vdd_net ROUTED]
-    if {$side in {south north}} {
-      add_box $swire $tm2 [side_box $side $px0 $px1 $vdd_inner $pin_depth]
-      set ring_box [side_box $side $px0 $px1 $vdd_inner $vdd_outer]
-    } else {
-      set link [side_box $side $py0 $py1 $vdd_inner $pin_depth]
-      set ring_box [side_box $side $py0 $py1 $vdd_inner $vdd_outer]
+    set ring_boxes {}
+    set along [expr {$side in {south north} ? [list $px0 $px1] : [list $py0 $py1]}]
+    foreach finger [fingers $vdd_net $tm2 $side {*}$along] {
+      lassign $finger f0 f1 kind
+      set link [side_box $side $f0 $f1 $vdd_inner $pin_depth]
+      set ring_box [side_box $side $f0 $f1 $vdd_inner $vdd_outer]
       add_box $swire $tm2 $link
-      add_top_vias $block $swire $link $ring_box
+      if {$side in {west east} && $kind eq "link"} {
+        add_top_vias $block $swire $link $ring_box
+      }
+      lappend ring_boxes $ring_box
     }
   } elseif {$side in {south north}} {
     lassign [clear_window $vdd_net $tm1 $side $l0 $l1 [expr {round(2.0 * $dbu)}]] w0 w1
@@ -380,10 +437,17 @@ foreach inst [$block getInsts] {
       error "no room for the VSS link of [$inst getName]"
     }
     set swire [odb::dbSWire_create $vss_net ROUTED]
-    set link [side_box $side $w0 $w1 $vss_inner $pin_depth]
-    set ring_box [side_box $side $w0 $w1 $vss_inner $vss_outer]
-    add_box $swire $tm1 $link
-    add_top_vias $block $swire $link $ring_box
+    set ring_boxes {}
+    foreach finger [fingers $vss_net $tm1 $side $w0 $w1] {
+      lassign $finger f0 f1 kind
+      set link [side_box $side $f0 $f1 $vss_inner $pin_depth]
+      set ring_box [side_box $side $f0 $f1 $vss_inner $vss_outer]
+      add_box $swire $tm1 $link
+      if {$kind eq "link"} {
+        add_top_vias $block $swire $link $ring_box
+      }
+      lappend ring_boxes $ring_box
+    }
   } else {
     lassign [clear_window $vdd_net $tm2 $side $l0 $l1 [expr {round(5.0 * $dbu)}]] w0 w1
     if {$w1 - $w0 < round(10.0 * $dbu)} {
@@ -392,14 +456,23 @@ foreach inst [$block getInsts] {
     set gap_middle [expr {($pad_edge + $vdd_outer) / 2}]
     set overlap [expr {($pad_edge - $vdd_outer) / 4}]
     set swire [odb::dbSWire_create $vss_net ROUTED]
-    set stub [side_box $side $l0 $l1 [expr {$gap_middle - $overlap}] $pin_depth]
-    set bridge [side_box $side $w0 $w1 $vss_inner [expr {$gap_middle + $overlap}]]
-    add_box $swire $tm1 $stub
-    add_box $swire $tm2 $bridge
-    set ring_box [side_box $side $w0 $w1 $vss_inner $vss_outer]
-    add_top_vias $block $swire $stub $bridge
-    add_top_vias $block $swire $bridge $ring_box
+    set ring_boxes {}
+    foreach finger [fingers $vss_net $tm2 $side $w0 $w1] {
+      lassign $finger f0 f1 kind
+      set stub [side_box $side $f0 $f1 [expr {$gap_middle - $overlap}] $pin_depth]
+      set bridge [side_box $side $f0 $f1 $vss_inner [expr {$gap_middle + $overlap}]]
+      set ring_box [side_box $side $f0 $f1 $vss_inner $vss_outer]
+      add_box $swire $tm1 $stub
+      add_box $swire $tm2 $bridge
+      add_top_vias $block $swire $stub $bridge
+      if {$kind eq "link"} {
+        add_top_vias $block $swire $bridge $ring_box
+      }
+      lappend ring_boxes $ring_box
+    }
   }
+  # The middle finger's landing on the ring is the feed point.
+  set ring_box [lindex $ring_boxes [expr {[llength $ring_boxes] / 2}]]
   puts [format "pad link %-20s %-5s %s" [$inst getName] $side [expr {$master_name eq "sg13g2_IOPadVdd" ? "VDD" : "VSS"}]]
   lassign $ring_box x0 y0 x1 y1
   lappend feeds [list [[$swire getNet] getName] \

@@ -145,9 +145,9 @@ to_ns = "power_to_ns"
 
 # Feed points on the core supply pads' links into the core ring.
 [power.sources]
-VDD = [["TopMetal2", 2903.760, 1564.000], ["TopMetal2", 1048.000, 2907.240],
-       ["TopMetal2", 2008.000, 2907.240], ["TopMetal2", 990.000, 351.120],
-       ["TopMetal2", 2126.000, 351.120], ["TopMetal2", 351.120, 1622.000]]
-VSS = [["TopMetal2", 2877.760, 1682.750], ["TopMetal2", 1241.510, 2881.240],
-       ["TopMetal2", 2213.510, 2881.240], ["TopMetal2", 1138.310, 377.120],
-       ["TopMetal2", 2258.610, 377.120], ["TopMetal2", 377.120, 1758.860]]
+VDD = [["TopMetal2", 2903.760, 1567.310], ["TopMetal2", 1047.990, 2907.240],
+       ["TopMetal2", 2007.990, 2907.240], ["TopMetal2", 989.990, 351.120],
+       ["TopMetal2", 2125.990, 351.120], ["TopMetal2", 351.120, 1627.920]]
+VSS = [["TopMetal2", 2877.760, 1678.320], ["TopMetal2", 1238.770, 2881.240],
+       ["TopMetal2", 2225.755, 2881.240], ["TopMetal2", 1140.370, 377.120],
+       ["TopMetal2", 2275.970, 377.120], ["TopMetal2", 377.120, 1762.270]]
