@@ -80,7 +80,6 @@ include flow/flow.mk
 -include flow/finish.mk
 -include flow/views.mk
 -include flow/antenna.mk
--include flow/drc_extra.mk
 else
 floorplan place:
 	@echo "flow/flow.mk is missing, so there is no layout flow yet"; exit 1

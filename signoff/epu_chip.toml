@@ -43,10 +43,9 @@ name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
 # DECKS
-# Over 10,000 cells the release runs the kit's main rules without the extra
-# ones, whose single-core run takes over an hour on this die.
+# The kit's extra rules run beside the density rules, which take longer.
 [decks]
-extra_rules = false
+extra_rules = true
 
 # MODES
 
