@@ -453,7 +453,9 @@ Power grid
 
 Core supply enters at the six VDD and six VSS pads, whose links join two
 core rings (VDD outer, VSS inner; TopMetal1 on the west and east sides,
-TopMetal2 on the north and south, 20 um wide and 6 um apart). TopMetal2
+TopMetal2 on the north and south, 20 um wide and 6 um apart). Each link is
+drawn as fingers of about 22 um, 6 um apart, because the kit asks for
+slits in metal over 30 um wide (Slt.c). TopMetal2
 straps run east-west over the whole core (10 um at a 100.8 um pitch) and
 TopMetal1 straps north-south (2.2 um at a 98.4 um pitch). In the logic
 bands the Metal1 rails are fed from the TopMetal1 straps by via stacks at
