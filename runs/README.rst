@@ -28,6 +28,7 @@ sign-off 4, on 3f0964e     sign-off with GDS   0.000      0.000      +0.076   0 
 sign-off 5, release run    sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_fifth.rst
 strict antenna, release    antenna deck, GDS   n/a        n/a        n/a      n/a       0      release layout              antenna_strict.rst
 equivalence, final         final netlist       n/a        n/a        n/a      n/a       n/a    release netlist             equivalence_final.rst
+coverage, quiet scene      bench, gatesim      n/a        n/a        n/a      n/a       n/a    release netlists            coverage_quiet.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -57,4 +58,6 @@ check passed.
 The strict antenna row ran the kit's antenna deck, made stricter at run
 time, on sign-off 5's final GDS; its DRC column counts that deck's
 markers. The final equivalence row proved sign-off 5's hand-off netlist
-equal to the RTL with our own equivalence step.
+equal to the RTL with our own equivalence step. The quiet scene row ran
+the bench, coverage and mutant checks on the new scene, and gatesim on
+sign-off 5's netlists.
