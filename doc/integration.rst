@@ -86,38 +86,44 @@ along the south and north sides and on TopMetal1 along the west and east
 sides. A supply pad reaches the core side only on TopMetal2 (vdd) and
 TopMetal1 (vss), so ``flow/pdn.tcl`` draws the links to the rings:
 
-- A VDD link is TopMetal2, 65 um wide like the TopMetal2 vdd shape of the
-  pad. On the south and north it lands on the ring directly, and on the
+- A VDD link is TopMetal2, across the 65 um of the pad's TopMetal2 vdd
+  shape. On the south and north it lands on the ring directly, and on the
   west and east it drops to the TopMetal1 ring through TopVia2 arrays.
 - A VSS link on the south or north is TopMetal1 and passes under the
   TopMetal2 VDD ring to reach the VSS ring through TopVia2 arrays.
 - A VSS link on the west or east is a TopMetal1 stub at the pad and a
   TopMetal2 bridge over the TopMetal1 VDD ring onto the VSS ring.
-- VSS links are narrowed to keep clear of the VDD straps that run out to
-  the VDD ring, by 2 um on TopMetal1 and 5 um on TopMetal2, so their
-  widths differ from pad to pad.
+- VSS links keep clear of the VDD straps that run out to the VDD ring, by
+  2 um on TopMetal1 and 5 um on TopMetal2.
 
-Each link feeds its ring at one point on TopMetal2, and the static drop
-analysis takes these twelve points as its sources (``[power.sources]`` in
-``signoff/epu_chip.toml``). The widths are those of the links in the
-placed DEF's special nets, measured along the pad edge:
+Each link is drawn as fingers of about 22 um, 6 um apart, because the
+kit's rules ask for a slit in metal over 30 um wide (Slt.c). A core strap
+of the link's own net that crosses the link is kept as a finger of its
+own, with a 6 um gap on each side, and a piece under 5 um wide is left
+out, so the widths differ from pad to pad.
 
-====  ================  =====  ================  ==========  ====================
-Pair  Pad               Side   Link              Width (um)  Feed point x, y (um)
-====  ================  =====  ================  ==========  ====================
-P1    u_pad_vdd_south0  south  TopMetal2         65.00       990.000, 351.120
-P1    u_pad_vss_south0  south  TopMetal1         57.38       1138.310, 377.120
-P2    u_pad_vdd_south1  south  TopMetal2         65.00       2126.000, 351.120
-P2    u_pad_vss_south1  south  TopMetal1         51.22       2258.610, 377.120
-P3    u_pad_vdd_east0   east   TopMetal2         65.00       2903.760, 1564.000
-P3    u_pad_vss_east0   east   TopMetal2 bridge  46.50       2877.760, 1682.750
-P4    u_pad_vss_north1  north  TopMetal1         42.98       2213.510, 2881.240
-P4    u_pad_vdd_north1  north  TopMetal2         65.00       2008.000, 2907.240
-P5    u_pad_vss_north0  north  TopMetal1         66.98       1241.510, 2881.240
-P5    u_pad_vdd_north0  north  TopMetal2         65.00       1048.000, 2907.240
-P6    u_pad_vss_west0   west   TopMetal2 bridge  40.28       377.120, 1758.860
-P6    u_pad_vdd_west0   west   TopMetal2         65.00       351.120, 1622.000
-====  ================  =====  ================  ==========  ====================
+Each link feeds its ring at one point on TopMetal2, the landing of its
+middle finger, and the static drop analysis takes these twelve points as
+its sources (``[power.sources]`` in ``signoff/epu_chip.toml``). The
+widths are the sums of the fingers in the placed DEF's special nets,
+measured along the pad edge, on the layer at the pad:
+
+====  ================  =====  ================  =======  ==========  ====================
+Pair  Pad               Side   Link              Fingers  Width (um)  Feed point x, y (um)
+====  ================  =====  ================  =======  ==========  ====================
+P1    u_pad_vdd_south0  south  TopMetal2         3        52.98       989.990, 351.120
+P1    u_pad_vss_south0  south  TopMetal1         2        33.00       1140.370, 377.120
+P2    u_pad_vdd_south1  south  TopMetal2         3        52.98       2125.990, 351.120
+P2    u_pad_vss_south1  south  TopMetal1         2        33.00       2275.970, 377.120
+P3    u_pad_vdd_east0   east   TopMetal2         3        46.38       2903.760, 1567.310
+P3    u_pad_vss_east0   east   TopMetal2 bridge  4        50.08       2877.760, 1678.320
+P4    u_pad_vss_north1  north  TopMetal1         2        36.98       2225.755, 2881.240
+P4    u_pad_vdd_north1  north  TopMetal2         3        52.98       2007.990, 2907.240
+P5    u_pad_vss_north0  north  TopMetal1         3        46.78       1238.770, 2881.240
+P5    u_pad_vdd_north0  north  TopMetal2         3        52.98       1047.990, 2907.240
+P6    u_pad_vss_west0   west   TopMetal2 bridge  2        23.40       377.120, 1762.270
+P6    u_pad_vdd_west0   west   TopMetal2         4        47.00       351.120, 1627.920
+====  ================  =====  ================  =======  ==========  ====================
 
 Start-up
 --------
