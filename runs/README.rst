@@ -29,6 +29,7 @@ sign-off 5, release run    sign-off with GDS   0.000      0.000      +0.076   0 
 strict antenna, release    antenna deck, GDS   n/a        n/a        n/a      n/a       0      release layout              antenna_strict.rst
 equivalence, final         final netlist       n/a        n/a        n/a      n/a       n/a    release netlist             equivalence_final.rst
 coverage, quiet scene      bench, gatesim      n/a        n/a        n/a      n/a       n/a    release netlists            coverage_quiet.rst
+extra DRC rules, release   drc, GDS            n/a        n/a        n/a      n/a       14     release layout              drc_extra_release.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -60,4 +61,6 @@ time, on sign-off 5's final GDS; its DRC column counts that deck's
 markers. The final equivalence row proved sign-off 5's hand-off netlist
 equal to the RTL with our own equivalence step. The quiet scene row ran
 the bench, coverage and mutant checks on the new scene, and gatesim on
-sign-off 5's netlists.
+sign-off 5's netlists. The extra DRC rules row ran the drc check with the
+kit's extra rules on sign-off 5's GDS; its DRC column counts the markers
+that the command counted, all of them Slt.c on the supply pad links.
