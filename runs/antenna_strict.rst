@@ -1,5 +1,5 @@
-Strict antenna rules on the release layout
-==========================================
+Strict antenna rules on the final layouts
+=========================================
 
 Why
 ---
@@ -25,6 +25,8 @@ by hand, 2026-12-26         kit deck with the four     09:20        1 h 18 m  2.
                             scratch folder
 ``antenna_strict.sh``,      the same edits, by the     10:52        1 h 18 m  2.6 GB     0
 2026-12-26                  committed script
+``make antenna-strict``,    the same, on the layout    13:53        1 h 28 m  2.7 GB     0
+2026-12-26                  with finger pad links
 ==========================  =========================  ===========  ========  =========  =======
 
 The first run used the edits by hand (``sed`` on the kit's deck into a
@@ -33,7 +35,11 @@ scratch folder, ``klayout -b -r`` with ``threads=4``) on
 run's ``build/final/epu_chip.gds``. The second ran the committed
 ``scripts/antenna_strict.sh`` of commit eb8acb6 on the release run's
 ``build/final/epu_chip.gds`` with four threads, as ``make antenna-strict``
-does.
+does. The third ran ``make antenna-strict`` with four threads on a
+build of commit 09f71d9, whose pad links are drawn as fingers. Its final
+GDS differs from sign-off 6's only in the dates of the library and of its
+structures (one BGNLIB and 605 BGNSTR records), so the result holds for
+sign-off 6's layout (``signoff_sixth.rst``).
 
 The deck read 93,733,577 polygons (10,270,115 on Activ, 8,207,224 on
 GatPoly, fill included). Each of the 13 connection steps, Metal1 to
@@ -57,5 +63,6 @@ the deck's other antenna rules have no marker either.
 
 The check was seen to fail on the small layouts of ``make
 antenna-strict-test`` (``doc/signoff.rst``), one of which the kit's deck
-passes. It is not part of ``make signoff``, so sign-off 5's record does
-not include it; this record is its only run on the release layout.
+passes. It is not part of ``make signoff``, so the records of sign-off 5
+and sign-off 6 do not include it; this record holds its runs on their
+layouts.
