@@ -30,6 +30,7 @@ strict antenna, release    antenna deck, GDS   n/a        n/a        n/a      n/
 equivalence, final         final netlist       n/a        n/a        n/a      n/a       n/a    release netlist             equivalence_final.rst
 coverage, quiet scene      bench, gatesim      n/a        n/a        n/a      n/a       n/a    release netlists            coverage_quiet.rst
 extra DRC rules, release   drc, GDS            n/a        n/a        n/a      n/a       14     release layout              drc_extra_release.rst
+sign-off 6, finger links   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_sixth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -64,3 +65,9 @@ the bench, coverage and mutant checks on the new scene, and gatesim on
 sign-off 5's netlists. The extra DRC rules row ran the drc check with the
 kit's extra rules on sign-off 5's GDS; its DRC column counts the markers
 that the command counted, all of them Slt.c on the supply pad links.
+Sign-off 6 is the whole ``make signoff`` on a clean checkout of commit
+208df8c, with the pad links drawn as fingers and the extra rules in the
+drc check. It ended SIGNOFF OPEN with every check passed but routing's
+``tool:`` row, and every own check passed; its DRC column counts the
+markers that the command counted, extra rules included. Release 1.1 has
+this run's layout and figures.
