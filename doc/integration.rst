@@ -173,12 +173,13 @@ Hand-off views
 
 ``make views`` writes the views from the final layout in ``build/final``,
 the DEF and GDS that sign-off reads, into ``build/views``. The views
-of the current layout are those of sign-off 5, the release run: the whole ``make signoff``
-on a clean checkout of commit 8e9a019 (``runs/signoff_fifth.rst``). Each corner's
+of the current layout are those of sign-off 6, the run of release 1.1: the whole
+``make signoff`` on a clean checkout of commit 208df8c
+(``runs/signoff_sixth.rst``). Each corner's
 timing view is written in a session that loads that corner alone, because
 a session with several corners gives the fast view the slow corner's
 clock-to-output.
-In the views of sign-off 5, the first entry of irq's cell_rise table
+In the views of sign-off 6, the first entry of irq's cell_rise table
 reads 7.24 ns in the slow view, 4.34 ns in the typical and 2.86 ns in the
 fast, so each view carries its own corner's delays.
 

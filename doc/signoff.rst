@@ -39,20 +39,20 @@ Targets
 Setup is timed at the slow corner and hold at the slow and fast corners.
 Power, drop and current density are taken at the typical corner, where the
 command computes the workload's power. Every figure below comes from
-sign-off 5, the release run: the whole ``make signoff`` on a clean checkout of commit
-8e9a019 (``runs/signoff_fifth.rst``), and from the own checks that it ran
-on its layout.
+sign-off 6, the run of release 1.1: the whole ``make signoff`` on a clean
+checkout of commit 208df8c (``runs/signoff_sixth.rst``), and from the own
+checks that it ran on its layout.
 
 ======================  ==================  ======================  ===================================
-Target                  Limit               Check                   Sign-off 5
+Target                  Limit               Check                   Sign-off 6
 ======================  ==================  ======================  ===================================
 Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
                                                                     lockup latch borrows time
 Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +20.23 ns (slow)
 Hold, both modes        >= 0, slow and      ``slack``               +0.076 ns (shift, fast), +0.098 ns
                         fast corners                                (func, fast)
-Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.16 mV (0.51%), VSS 6.91 mV
-                        1.25 x the load                             (0.58%) at 1.25 x; estimates
+Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.54 mV (0.55%), VSS 7.28 mV
+                        1.25 x the load                             (0.61%) at 1.25 x; estimates
 Current density         70% of the DC       ``current_density.py``  44.1% of DC (VSS Metal1 rail);
                         limit at 1.25 x                             estimate
 core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     2.914 ns from the pad cell's
@@ -65,7 +65,7 @@ Utilization             53% +- 3            ``check_floorplan.py``  53.6% placed
 Signal layers           Metal1 to Metal5    ``signal_layers.py``    42,829 routed signal nets, all on
                                             (``routing`` is a       Metal1 to Metal5
                                             ``tool:`` row)
-TM2 spacing             5 um beside lines   ``tm2_spacing.py``      0 violations among 147 wide shapes
+TM2 spacing             5 um beside lines   ``tm2_spacing.py``      0 violations among 153 wide shapes
                         over 5 um wide for
                         over 50 um
 Scan chains             every chain shifts  ``scan_shift_sim.py``   4 chains, 1,089 bits each, 0
@@ -84,7 +84,7 @@ because the SDC's board driver (sg13g2_buf_4) takes 2.4 ns to charge about
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slack check of sign-off 5 times each mode at each corner with its own
+The slack check of sign-off 6 times each mode at each corner with its own
 extraction and 5% OCV. At the fast corner the kit ships the SRAM Liberty
 at 1.32 V and -55 C only, so the flow and the slack check (as its
 ``timing/*/fast_1p32V_m40C/sta.tcl`` scripts show) read that view beside
@@ -123,6 +123,12 @@ timing      corners, parasitics, slack, clocks, electrical, sdc,
             constrained, exceptions
 project     lock, rebuilt, levels, goals, faults, record
 ==========  ==========================================================
+
+The drc check runs the kit's main, extra and density rules on the final
+GDS. The extra rules are set in the configuration (``decks.extra_rules``),
+since the command leaves them out of a design of over 10,000 cells by
+default. They first ran on the release 1.0 layout, and their slit rule
+led to the pad links' fingers (``runs/drc_extra_release.rst``).
 
 Own checks
 ----------
@@ -181,8 +187,9 @@ It also stopped with status 2 on a missing GDS, on a missing report, and
 on a copy of the release layout's report with the Ant.d_Via3 category cut
 out.
 
-On the release layout, the final GDS of sign-off 5 with seal ring and fill,
-it found no marker in any of the 31 categories, in 1 hour 18 minutes
+On the release 1.0 layout, the final GDS of sign-off 5 with seal ring and
+fill, it found no marker in any of the 31 categories, in 1 hour 18
+minutes, and none on the layout of sign-off 6 either, in 1 hour 28 minutes
 (``runs/antenna_strict.rst``).
 
 Equivalence of the final netlist
@@ -193,7 +200,8 @@ points, in the FFT butterfly, on random cycles. ``make equivalence
 EQUIV_STAGE=final`` runs our own equivalence step on the hand-off netlist
 of ``make views``, with scan_en held at 0 and scan_out left out, and drops
 the bond pads, pad fillers and corners from its copy because they have no
-logic. On the release run's netlist it proved the design equal to the
+logic. On the final netlist of sign-off 5, which sign-off 6's equals byte
+for byte, it proved the design equal to the
 synthesis tool's reading of the RTL in 31 s, with none of 23,610 compare
 points left open. A copy with one xnor2 cell made an xor2 failed it
 (``runs/equivalence_final.rst``). The step is not one of the own checks of
@@ -245,7 +253,7 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-The worst element of each layer in sign-off 5 is given in the next
+The worst element of each layer in sign-off 6 is given in the next
 section.
 
 IR drop and current density at the peak workload
@@ -253,7 +261,7 @@ IR drop and current density at the peak workload
 
 The power and ir checks load the grid with the chip's power over one pass
 of the workload bench, the busiest stretch of a measurement. Every figure
-in this section comes from sign-off 5, at the typical corner
+in this section comes from sign-off 6, at the typical corner
 (typ_1p20V_25C) in func mode.
 
 Power window
@@ -333,8 +341,8 @@ estimates, since the core load includes the SRAMs' estimated power.
 =====  ================  =================  =====  ==============================================
 Rail   Drop at 1 x       Drop at 1.25 x     Limit  Worst pin
 =====  ================  =================  =====  ==============================================
-VDD    4.93 mV (0.41%)   6.16 mV (0.51%)    2%     ``u_fft.u_bank3.rdata[34]`` (1918.1, 2022.8)
-VSS    5.53 mV (0.46%)   6.91 mV (0.58%)    2%     ``clk_delay_119`` (1391.2, 1632.7)
+VDD    5.23 mV (0.44%)   6.54 mV (0.55%)    2%     ``u_fft.u_bank3.rdata[34]`` (1918.1, 2022.8)
+VSS    5.83 mV (0.49%)   7.28 mV (0.61%)    2%     ``clk_branch_pass`` (1379.3, 1632.6)
 =====  ================  =================  =====  ==============================================
 
 The drop at 1 x is the ir check's item text. ``make ir-picture``
@@ -342,7 +350,7 @@ The drop at 1 x is the ir check's item text. ``make ir-picture``
 
 .. figure:: ../runs/ir_vdd.png
 
-   VDD drop of sign-off 5 at the workload's load. Each pixel (9.5 um) shows
+   VDD drop of sign-off 6 at the workload's load. Each pixel (9.5 um) shows
    its worst pin, grey holds no pin and the cross marks the worst pin. The
    blank rectangles are the SRAMs.
 
@@ -354,7 +362,7 @@ y = 1,633 um, with ``clk_branch_pass``, ``clk_branch_free``,
 Current density at 1.25 times the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make current-density`` ran on sign-off 5's folder as one of the own
+``make current-density`` ran on sign-off 6's folder as one of the own
 checks. It passed with no element over 70% of the DC limit at 1.25 times
 the load. The table gives the worst element of each layer, as a share of
 the DC limit. The shares are estimates, since the currents include the
@@ -363,14 +371,16 @@ SRAMs' estimated power.
 ==============  ==========  ==========  ==================================================
 Layer           VDD         VSS         Worst element
 ==============  ==========  ==========  ==================================================
-Metal1          29.2%       44.1%       VSS rail at (1361 to 1365, 1633), 0.44 um wide
+Metal1          29.1%       44.1%       VSS rail at (1361 to 1365, 1633), 0.44 um wide
 Via1 to Via4    6.4%        9.7%        VSS stack at (1353, 1633), 5 cuts each
-Metal5          14.7%       10.1%       VDD strap over a macro at (1873 to 1894, 2693), 2 um
-TopVia1         21.8%       24.0%       VSS at (565, 1742), 2 cuts
-TopMetal1       17.2%       7.7%        VDD west ring beside its feed point, 4.1 um strip
-TopVia2         2.1%        2.1%        VDD at (1992, 2907) beside its feed point, 10 cuts
-TopMetal2       2.9%        9.0%        VSS north pad link beside its feed point, 4.7 um strip
-Pad metal       under 0.1%  under 0.1%  bond pads and pad-ring pins, Metal2 to TopMetal2
+Metal5          14.9%       10.4%       VDD strap over a macro at (1873 to 1894, 2693), 2 um
+TopVia1         22.2%       22.9%       VSS at (2140, 2777), 2 cuts
+TopMetal1       10.6%       13.3%       VSS east ring at (2887, 1775 to 1781), 4.1 um strip
+TopVia2         2.3%        2.6%        VSS west link's array at its feed point, 60 cuts
+TopMetal2       12.8%       13.4%       VSS north link finger beside its feed point, 4.6 um
+                                        strip
+Pad metal       3.3%        1.0%        VDD west pad's TopMetal2 pin beside its link,
+                                        3.75 um strip
 ==============  ==========  ==========  ==================================================
 
 The Metal1 rails lead because each rail carries its row of cells to the
