@@ -29,15 +29,20 @@ lockup latch. A few flops are placed by rule rather than by distance:
   reset_sync) is stitched straight into its second stage. No first stage
   can then feed a lockup latch or a scan_out pad, which the crossing check
   would take as a second load on the synchroniser.
-- Each chain ends on a flop that is known once rst_n has been applied, so
-  that scan_out is never unknown in the function. We carry an unknown
-  forward from the SRAM outputs and the flops without a reset, through
-  logic and through the D, RESET_B and CLK pins of flops, and take the
-  rising-edge flop that it never reaches nearest the scan_out pad. Flops
-  that drive a clock (echo_div) are left out. In the last run only 36 flops
-  qualified, all in the clock wrapper, the capture unit and the ring port,
-  and the chains ended on the second stages of the core, echo and ring
-  reset synchronisers and on div_phase.
+- Each chain ends on a flop that is known once rst_n has been applied and
+  that holds still in the function, because scan_out shows that flop
+  outside test mode too and drives the 10 pF board load. The second stages
+  of the four reset synchronisers qualify: they hold 1 from the release to
+  the next reset. The stitch finds them as synchronisers of a constant 1
+  and gives them to the chains west to east, the westmost (adc) to chain
+  0, then core, echo and ring. A chain left without one would take the
+  known rising-edge flop nearest its scan_out pad, where known means that
+  an unknown carried forward from the SRAM outputs and the flops without
+  a reset, through logic and through the D, RESET_B and CLK pins of flops,
+  never reaches it. Flops that drive a clock (echo_div) or a pad are left
+  out. Up to release 1.1 every chain took the nearest known flop, and
+  chain 1 ended on div_phase, which toggles at the echo_clk rate, so its
+  pad took 6.2 mW in the workload.
 
 The scan_out pads are driven by constant zeros in the RTL. Stitching moves
 each pad's c2p onto its chain's last Q. The tie cell stays, because it

@@ -263,11 +263,15 @@ proc pad_iterm {block port_name pin} {
 }
 
 # CHAIN ENDS
-# Each chain takes the known rising-edge flop nearest its scan_out pad as
-# its last unit, wherever that flop stands. A flop that drives a clock mux
-# or buffer (echo_div) or a pad (the echo_clk register and the other
-# outputs) is left out, to keep the scan_out wire off a clock and off a
-# port's own path.
+# scan_out shows its chain's last flop in the function too, and drives the
+# 10 pF board load from there. A reset synchroniser's second stage holds 1
+# from the release to the next reset, so these end the chains, the
+# westmost on chain 0, to keep the scan_out pads still. A synchroniser of a
+# constant 1 is taken as a reset synchroniser. Chains left over take the
+# known rising-edge flop nearest their scan_out pad, wherever that flop
+# stands. A flop that drives a clock mux or buffer (echo_div) or a pad (the
+# echo_clk register and the other outputs) is left out, to keep the
+# scan_out wire off a clock and off a port's own path.
 proc feeds_clock {flop clock_cells} {
   foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
     set inst [$iterm getInst]
@@ -278,7 +282,49 @@ proc feeds_clock {flop clock_cells} {
   return 0
 }
 
+proc tied_high {flop} {
+  set net [[$flop findITerm D] getNet]
+  set high 1
+  while {1} {
+    set driver [net_driver $net]
+    if {$driver eq "NULL"} {
+      return 0
+    }
+    set master_name [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_tiehi* $master_name]} {
+      return $high
+    }
+    if {[string match sg13g2_tielo* $master_name]} {
+      return [expr {!$high}]
+    }
+    if {![regexp {^sg13g2_(buf|inv)_\d+$} $master_name -> kind]} {
+      return 0
+    }
+    if {$kind eq "inv"} {
+      set high [expr {!$high}]
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+}
+
+set reset_ends {}
+foreach unit $units {
+  set members [lindex $unit 3]
+  set flop [lindex $members end]
+  if {[llength $members] == 2 && [tied_high [lindex $members 0]] && $flop_edge($flop) eq "rise"
+      && ![dict exists $unknown [[$flop findITerm Q] getNet]] && ![feeds_clock $flop $clock_cells]} {
+    lappend reset_ends $unit
+  }
+}
+set reset_ends [lrange [lsort -integer -index 0 $reset_ends] 0 [expr {$chain_count - 1}]]
+puts "scan stitch: [llength $reset_ends] reset synchronisers end chains"
+
 for {set chain 0} {$chain < $chain_count} {incr chain} {
+  if {$chain < [llength $reset_ends]} {
+    set chain_end($chain) [lindex $reset_ends $chain]
+    set units [lsearch -all -inline -not -exact $units $chain_end($chain)]
+    continue
+  }
   set finish [cell_centre [[pad_iterm $block "scan_out\[$chain\]" c2p] getInst]]
   set last -1
   set index 0
