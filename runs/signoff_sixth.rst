@@ -125,6 +125,13 @@ final-picture`` and ``make timing-report TIMING_COMMIT=208df8c`` ran on
 its folder. ``runs/ir_vdd.png`` and ``runs/layout.png`` are this run's, the
 power split is sign-off 5's to the 0.01 mW, and ``doc/timing.rst``
 changed in one figure (echo_clk setup at the fast corner, 25.441 ns
-against 25.440 ns). ``--only routing`` was not run again on this layout;
-the routing check of this run failed top_layer on the same 54 port
-shapes.
+against 25.440 ns). The routing check of this run failed top_layer on the same 54 port
+shapes as sign-off 5.
+
+Afterwards ``signoff run signoff/epu_chip.toml --only routing --out
+build/signoff-route6`` ran once more on this run's layout, with the
+command's version 1.6d, to try the ``tool:`` row again. It took 164 s and
+failed top_layer as before::
+
+    OPEN  routing      4 of 5 items passed, 164 s
+            fail top_layer: 54 nets above Metal5: adc_clk on TopMetal2 at 105.000 524.000 um, adc_data[0] on TopMetal2 at 105.000 646.000 um, ... and 49 more
