@@ -27,6 +27,8 @@ by hand, 2026-12-26         kit deck with the four     09:20        1 h 18 m  2.
 2026-12-26                  committed script
 ``make antenna-strict``,    the same, on the layout    13:53        1 h 28 m  2.7 GB     0
 2026-12-26                  with finger pad links
+``antenna_strict.sh``,      the same, on sign-off 7's  17:38        1 h 43 m  2.9 GB     0
+2026-12-26                  GDS (new chain ends)
 ==========================  =========================  ===========  ========  =========  =======
 
 The first run used the edits by hand (``sed`` on the kit's deck into a
@@ -39,7 +41,12 @@ does. The third ran ``make antenna-strict`` with four threads on a
 build of commit 09f71d9, whose pad links are drawn as fingers. Its final
 GDS differs from sign-off 6's only in the dates of the library and of its
 structures (one BGNLIB and 605 BGNSTR records), so the result holds for
-sign-off 6's layout (``signoff_sixth.rst``).
+sign-off 6's layout (``signoff_sixth.rst``). The fourth ran the committed
+script of commit 6a2a01b with four threads on a copy of sign-off 7's
+``build/final/epu_chip.gds``, taken once the GDS stage of that run had
+written it, while the sign-off command ran beside it
+(``signoff_seventh.rst``). The scan chains' new ends changed placement and
+routing, so this layout needed a run of its own.
 
 The deck read 93,733,577 polygons (10,270,115 on Activ, 8,207,224 on
 GatPoly, fill included). Each of the 13 connection steps, Metal1 to
@@ -63,6 +70,5 @@ the deck's other antenna rules have no marker either.
 
 The check was seen to fail on the small layouts of ``make
 antenna-strict-test`` (``doc/signoff.rst``), one of which the kit's deck
-passes. It is not part of ``make signoff``, so the records of sign-off 5
-and sign-off 6 do not include it; this record holds its runs on their
-layouts.
+passes. It is not part of ``make signoff``, so the records of sign-offs 5,
+6 and 7 do not include it; this record holds its runs on their layouts.

@@ -26,29 +26,24 @@ Run                            Netlist                                     Time 
 =============================  ==========================================  ========  =====================
 first, commit 426f4b0          final, as written                           under     rejected, exit 3
                                                                            a minute
-final stage, commit 233670a    final, bond pads, pad fillers and corners   31 s      EQUIVALENT, exit 0
+final stage, commit 233670a    final, bond pads, pad fillers and corners   31 s      equivalent, exit 0
                                dropped
-bad input                      the same, one xnor2 cell made an xor2       about     INCONCLUSIVE, exit 2,
+bad input                      the same, one xnor2 cell made an xor2       about     undecided, exit 2,
                                                                            8 min     the target fails
 =============================  ==========================================  ========  =====================
 
-The first run stopped at the netlist's bond pads::
-
-    Verdict: REJECTED (exit 3): candidate-undefined-module in/net.v:228690:
-    instance IO_BOND_g_pad_adc_data[0].u_pad (bondpad_70x70) ...
-
+The first run stopped at the netlist's bond pads, whose module it did not
+know (instance ``IO_BOND_g_pad_adc_data[0].u_pad``, a ``bondpad_70x70``).
+The verdict lines of every run stand in ``tools/logs/equivalence_final.txt``.
 The bond pads, pad fillers and corners (335 instances) have no logic and
 no Liberty view. The final stage now drops them from its copy of the
 netlist with ``scripts/remove_cells.awk``. The core's fill cells (185,549)
 have no pins and are dropped by the equivalence tool itself.
 
-The second run proved the two designs equal::
-
-    Verdict: EQUIVALENT (exit 0): the Lean checker accepted the certificate
-    of mode replace, with registers free (not paired one to one), assuming
-    inputs held at constants: scan_en=0; ... control_rule: off (glitches on
-    clocks and resets are not looked for); boxes, compared at their pins
-    alone: 12; ...; cells of the candidate that only load a net let off: 9
+The second run proved the two designs equal, with registers free rather
+than paired one to one, scan_en held at 0, glitches on clocks and resets
+not looked for, and the 12 SRAMs compared at their pins. Nine cells of the
+final netlist that only load a net were let off.
 
 ================================  ==========  ==========
 Compare points                    Reference   Final
@@ -62,10 +57,9 @@ broken                            0           0
 For the bad input, the first ``sg13g2_xnor2_1`` of the netlist (instance
 ``_32214_``, on ``u_core.u_load.read_index[4]``) was made an
 ``sg13g2_xor2_1`` in a scratch copy of the build, which inverts that
-gate. The step then ended with exit 2 and ``make`` failed::
-
-    Verdict: INCONCLUSIVE (exit 2): no-reset the designs differ from some
-    power-up, but no difference was found after a reset (rst_n=0)
+gate. The step then ended with exit 2 and ``make`` failed: the tool found
+that the designs differ from some power-up state, found no difference after
+a reset, and left the proof undecided.
 
 Only exit 0 passes. The good netlist was put back and the step passed again.
 
@@ -79,3 +73,21 @@ own scan check shifts. It compares against the synthesis tool's reading of
 the RTL and not against the sign-off command's, so the rtl check's note
 stands as it is. The step is not part of ``make signoff`` or CI, and is run
 as ``make equivalence EQUIV_STAGE=final`` after ``make views``.
+
+Layout of sign-off 7
+--------------------
+
+The chain ends moved in commit 6a2a01b, so the final netlist changed. The
+final stage ran again on the hand-off netlist of a build of that commit
+whose final DEF is byte for byte sign-off 7's, with four threads. It took
+30 s and proved the netlist equal to the RTL, on the same terms as above,
+with seven loading cells let off.
+
+================================  ==========  ==========
+Compare points                    Reference   Final
+================================  ==========  ==========
+collected                         3,067       23,605
+common                            3,067       23,605
+open                              0           0
+broken                            0           0
+================================  ==========  ==========
