@@ -18,6 +18,11 @@ Board
   the rising edge of echo_clk, which falls 15 ns into each 20 ns data window.
 - test_mode and scan_en must be tied low in the application. scan_in may be
   left to a pull-down.
+- In the application each scan_out pin shows the second stage of a reset
+  synchroniser: low while rst_n is low, high from the second rising edge
+  of that synchroniser's clock after the release (scan_out[0] adc_clk,
+  scan_out[1] core_clk, scan_out[2] echo_div, scan_out[3] ring_clk), and
+  still after that. The pins may be left open.
 
 Pad order
 ---------
@@ -173,14 +178,15 @@ Hand-off views
 
 ``make views`` writes the views from the final layout in ``build/final``,
 the DEF and GDS that sign-off reads, into ``build/views``. The views
-of the current layout are those of sign-off 6, the run of release 1.1: the whole
-``make signoff`` on a clean checkout of commit 208df8c
+of the current layout are those of sign-off 7: the whole ``make signoff``
+on a clean checkout of commit 6a2a01b (``runs/signoff_seventh.rst``). Those
+of release 1.1 come from sign-off 6 on commit 208df8c
 (``runs/signoff_sixth.rst``). Each corner's
 timing view is written in a session that loads that corner alone, because
 a session with several corners gives the fast view the slow corner's
 clock-to-output.
-In the views of sign-off 6, the first entry of irq's cell_rise table
-reads 7.24 ns in the slow view, 4.34 ns in the typical and 2.86 ns in the
+In the views of sign-off 7, the first entry of irq's cell_rise table
+reads 7.25 ns in the slow view, 4.35 ns in the typical and 2.87 ns in the
 fast, so each view carries its own corner's delays.
 
 =================================  ===========================================  ==========================================

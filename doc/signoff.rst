@@ -39,30 +39,32 @@ Targets
 Setup is timed at the slow corner and hold at the slow and fast corners.
 Power, drop and current density are taken at the typical corner, where the
 command computes the workload's power. Every figure below comes from
-sign-off 6, the run of release 1.1: the whole ``make signoff`` on a clean
-checkout of commit 208df8c (``runs/signoff_sixth.rst``), and from the own
-checks that it ran on its layout.
+sign-off 7: the whole ``make signoff`` on a clean checkout of commit
+6a2a01b (``runs/signoff_seventh.rst``), and from the own checks that it
+ran on its layout. Its verdict was SIGNOFF FAIL on the record check alone,
+whose recorded figures were then renewed from its layout. Release 1.1's
+figures are in ``runs/signoff_sixth.rst``.
 
 ======================  ==================  ======================  ===================================
-Target                  Limit               Check                   Sign-off 6
+Target                  Limit               Check                   Sign-off 7
 ======================  ==================  ======================  ===================================
 Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
                                                                     lockup latch borrows time
-Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +20.23 ns (slow)
-Hold, both modes        >= 0, slow and      ``slack``               +0.076 ns (shift, fast), +0.098 ns
+Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +20.26 ns (slow)
+Hold, both modes        >= 0, slow and      ``slack``               +0.087 ns (shift, fast), +0.107 ns
                         fast corners                                (func, fast)
-Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.54 mV (0.55%), VSS 7.28 mV
-                        1.25 x the load                             (0.61%) at 1.25 x; estimates
-Current density         70% of the DC       ``current_density.py``  44.1% of DC (VSS Metal1 rail);
+Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.34 mV (0.53%), VSS 6.99 mV
+                        1.25 x the load                             (0.58%) at 1.25 x; estimates
+Current density         70% of the DC       ``current_density.py``  43.2% of DC (VSS Metal1 rail);
                         limit at 1.25 x                             estimate
-core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     2.914 ns from the pad cell's
+core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     2.893 ns from the pad cell's
                         the pad                                     input (slow)
-core_clk skew           <= 0.6 ns           ``clock_check.tcl``     0.430 ns (slow)
+core_clk skew           <= 0.6 ns           ``clock_check.tcl``     0.406 ns (slow)
                                             and ``clocks``
 Utilization             53% +- 3            ``check_floorplan.py``  53.6% placed, 53.9% routed
                                             (``placement`` gives    (utilisation_pct)
                                             utilisation_pct)
-Signal layers           Metal1 to Metal5    ``signal_layers.py``    42,829 routed signal nets, all on
+Signal layers           Metal1 to Metal5    ``signal_layers.py``    42,711 routed signal nets, all on
                                             (``routing`` is a       Metal1 to Metal5
                                             ``tool:`` row)
 TM2 spacing             5 um beside lines   ``tm2_spacing.py``      0 violations among 153 wide shapes
@@ -77,14 +79,14 @@ Four-state reset        no control output   ``reset_xcheck.py``     9 outputs kn
 Checks named without an extension (``slack``, ``ir``) are the sign-off
 command's own. The others are our scripts in ``scripts/``. The insertion
 target is stated from the pad, so the clock check counts it from the pad
-cell's input. From the core_clk port it is 5.298 ns at the slow corner,
+cell's input. From the core_clk port it is 5.277 ns at the slow corner,
 because the SDC's board driver (sg13g2_buf_4) takes 2.4 ns to charge about
 1.8 pF of pad and bond pad metal.
 
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slack check of sign-off 6 times each mode at each corner with its own
+The slack check of sign-off 7 times each mode at each corner with its own
 extraction and 5% OCV. At the fast corner the kit ships the SRAM Liberty
 at 1.32 V and -55 C only, so the flow and the slack check (as its
 ``timing/*/fast_1p32V_m40C/sta.tcl`` scripts show) read that view beside
@@ -93,12 +95,12 @@ the cells' and pads' -40 C views. Its worst slack, in ns:
 =====  ===============  ======  ======
 Mode   Corner           Setup   Hold
 =====  ===============  ======  ======
-func   slow_1p08V_125C  0.000   +0.333
-func   typ_1p20V_25C    0.000   +0.195
-func   fast_1p32V_m40C  0.000   +0.098
-shift  slow_1p08V_125C  +20.23  +0.351
-shift  typ_1p20V_25C    +22.81  +0.196
-shift  fast_1p32V_m40C  +23.54  +0.076
+func   slow_1p08V_125C  0.000   +0.334
+func   typ_1p20V_25C    0.000   +0.194
+func   fast_1p32V_m40C  0.000   +0.107
+shift  slow_1p08V_125C  +20.26  +0.310
+shift  typ_1p20V_25C    +23.02  +0.205
+shift  fast_1p32V_m40C  +23.64  +0.087
 =====  ===============  ======  ======
 
 Func setup is 0.000 ns wherever a scan lockup latch borrows time. The path
@@ -189,13 +191,13 @@ out.
 
 On the release 1.0 layout, the final GDS of sign-off 5 with seal ring and
 fill, it found no marker in any of the 31 categories, in 1 hour 18
-minutes, and none on the layout of sign-off 6 either, in 1 hour 28 minutes
-(``runs/antenna_strict.rst``).
+minutes, and none on the layouts of sign-off 6 and sign-off 7 either, in
+1 hour 28 minutes and 1 hour 43 minutes (``runs/antenna_strict.rst``).
 
 Equivalence of the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The rtl check of the sign-off command leaves 484 of its 15,360 compare
+The rtl check of the sign-off command leaves 485 of its 15,360 compare
 points, in the FFT butterfly, on random cycles. ``make equivalence
 EQUIV_STAGE=final`` runs our own equivalence step on the hand-off netlist
 of ``make views``, with scan_en held at 0 and scan_out left out, and drops
@@ -203,7 +205,8 @@ the bond pads, pad fillers and corners from its copy because they have no
 logic. On the final netlist of sign-off 5, which sign-off 6's equals byte
 for byte, it proved the design equal to the
 synthesis tool's reading of the RTL in 31 s, with none of 23,610 compare
-points left open. A copy with one xnor2 cell made an xor2 failed it
+points left open, and on that of sign-off 7 in 30 s, with none of 23,605
+left open. A copy with one xnor2 cell made an xor2 failed it
 (``runs/equivalence_final.rst``). The step is not one of the own checks of
 ``make signoff``, since it stands beside the command's rtl check rather
 than for a target that the command leaves out.
@@ -253,7 +256,7 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-The worst element of each layer in sign-off 6 is given in the next
+The worst element of each layer in sign-off 7 is given in the next
 section.
 
 IR drop and current density at the peak workload
@@ -261,7 +264,7 @@ IR drop and current density at the peak workload
 
 The power and ir checks load the grid with the chip's power over one pass
 of the workload bench, the busiest stretch of a measurement. Every figure
-in this section comes from sign-off 6, at the typical corner
+in this section comes from sign-off 7, at the typical corner
 (typ_1p20V_25C) in func mode.
 
 Power window
@@ -290,12 +293,12 @@ the split of the SRAMs:
 ================  ==========  ===================================
 Part              Power (mW)  Rail
 ================  ==========  ===================================
-Standard cells    32.11       VDD and VSS
+Standard cells    32.00       VDD and VSS
 SRAMs, 12         41.69       VDD and VSS; estimate
-Core load         73.80       VDD and VSS, as the ir check loads
+Core load         73.69       VDD and VSS, as the ir check loads
                               each; estimate
-Pads              12.40       pads' own, left out of the ir check
-Total             86.19       power_mw; estimate
+Pads              6.21        pads' own, left out of the ir check
+Total             79.91       power_mw; estimate
 ================  ==========  ===================================
 
 =========================================  ==========  ==========
@@ -321,10 +324,11 @@ analysed. The standard cells' power comes from the kit's characterized
 tables. The activity comes from a run without cell delays, so glitch power
 is left out.
 
-Two pads take almost all of the pads' 12.40 mW. One is echo_clk. The other
-is scan_out[0], because chain 0 ends on ``u_clk_rst.div_phase``, which
-toggles at the echo_clk rate in the function and drives the 10 pF board
-load through its pad.
+The echo_clk pad takes 6.18 mW of the pads' 6.21 mW, driving the 10 pF
+board load at 50 MHz. In sign-off 6 the scan_out[1] pad took another
+6.19 mW, because chain 1 ended on ``u_clk_rst.div_phase``, which toggles at
+the echo_clk rate in the function. The chains now end on the reset
+synchronisers' second stages, which hold still (``test.rst``).
 
 Static drop
 ~~~~~~~~~~~
@@ -341,8 +345,8 @@ estimates, since the core load includes the SRAMs' estimated power.
 =====  ================  =================  =====  ==============================================
 Rail   Drop at 1 x       Drop at 1.25 x     Limit  Worst pin
 =====  ================  =================  =====  ==============================================
-VDD    5.23 mV (0.44%)   6.54 mV (0.55%)    2%     ``u_fft.u_bank3.rdata[34]`` (1918.1, 2022.8)
-VSS    5.83 mV (0.49%)   7.28 mV (0.61%)    2%     ``clk_branch_pass`` (1379.3, 1632.6)
+VDD    5.07 mV (0.42%)   6.34 mV (0.53%)    2%     ``clk_spine_free_north_east`` (2129.5, 2263.7)
+VSS    5.59 mV (0.47%)   6.99 mV (0.58%)    2%     ``clk_branch_pass`` (1379.3, 1632.6)
 =====  ================  =================  =====  ==============================================
 
 The drop at 1 x is the ir check's item text. ``make ir-picture``
@@ -350,7 +354,7 @@ The drop at 1 x is the ir check's item text. ``make ir-picture``
 
 .. figure:: ../runs/ir_vdd.png
 
-   VDD drop of sign-off 6 at the workload's load. Each pixel (9.5 um) shows
+   VDD drop of sign-off 7 at the workload's load. Each pixel (9.5 um) shows
    its worst pin, grey holds no pin and the cross marks the worst pin. The
    blank rectangles are the SRAMs.
 
@@ -362,7 +366,7 @@ y = 1,633 um, with ``clk_branch_pass``, ``clk_branch_free``,
 Current density at 1.25 times the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make current-density`` ran on sign-off 6's folder as one of the own
+``make current-density`` ran on sign-off 7's folder as one of the own
 checks. It passed with no element over 70% of the DC limit at 1.25 times
 the load. The table gives the worst element of each layer, as a share of
 the DC limit. The shares are estimates, since the currents include the
@@ -371,13 +375,13 @@ SRAMs' estimated power.
 ==============  ==========  ==========  ==================================================
 Layer           VDD         VSS         Worst element
 ==============  ==========  ==========  ==================================================
-Metal1          29.1%       44.1%       VSS rail at (1361 to 1365, 1633), 0.44 um wide
-Via1 to Via4    6.4%        9.7%        VSS stack at (1353, 1633), 5 cuts each
+Metal1          28.3%       43.2%       VSS rail at (1357 to 1362, 1633), 0.44 um wide
+Via1 to Via4    6.2%        9.5%        VSS stack at (1353, 1633), 5 cuts each
 Metal5          14.9%       10.4%       VDD strap over a macro at (1873 to 1894, 2693), 2 um
-TopVia1         22.2%       22.9%       VSS at (2140, 2777), 2 cuts
-TopMetal1       10.6%       13.3%       VSS east ring at (2887, 1775 to 1781), 4.1 um strip
+TopVia1         22.1%       22.9%       VSS at (2140, 2777), 2 cuts
+TopMetal1       10.6%       13.2%       VSS east ring at (2887, 1775 to 1781), 4.1 um strip
 TopVia2         2.3%        2.6%        VSS west link's array at its feed point, 60 cuts
-TopMetal2       12.8%       13.4%       VSS north link finger beside its feed point, 4.6 um
+TopMetal2       12.7%       13.4%       VSS north link finger beside its feed point, 4.6 um
                                         strip
 Pad metal       3.3%        1.0%        VDD west pad's TopMetal2 pin beside its link,
                                         3.75 um strip

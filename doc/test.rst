@@ -49,8 +49,10 @@ each pad's c2p onto its chain's last Q. The tie cell stays, because it
 drives other constants too.
 
 On one placement, bands of a serpentine gave 125 mm of scan wire and
-nearest neighbour with 2-opt gave 83 mm, so we use the latter. The chain
-ends cost about 2 mm more, since most of them lie in the clock wrapper.
+nearest neighbour with 2-opt gave 83 mm, so we use the latter. Summed as
+Manhattan distances from scan_in pad to scan_out pad over the placed
+cells, the chains of sign-off 7 come to 95.0 mm, and those of sign-off 6,
+whose ends were the known flops nearest the pads, to 103.3 mm.
 
 Clock branches
 ~~~~~~~~~~~~~~

@@ -31,6 +31,7 @@ equivalence, final         final netlist       n/a        n/a        n/a      n/
 coverage, quiet scene      bench, gatesim      n/a        n/a        n/a      n/a       n/a    release netlists            coverage_quiet.rst
 extra DRC rules, release   drc, GDS            n/a        n/a        n/a      n/a       14     release layout              drc_extra_release.rst
 sign-off 6, finger links   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_sixth.rst
+sign-off 7, chain ends     sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_seventh.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -71,3 +72,11 @@ drc check. It ended SIGNOFF OPEN with every check passed but routing's
 ``tool:`` row, and every own check passed; its DRC column counts the
 markers that the command counted, extra rules included. Release 1.1 has
 this run's layout and figures.
+Sign-off 7 is the whole ``make signoff`` on a clean checkout of commit
+6a2a01b, whose scan chains end on the reset synchronisers' second stages.
+It ended SIGNOFF FAIL on the record check alone, since three recorded
+figures had moved with the change, with every other check passed but
+routing's ``tool:`` row, and every own check passed. The figures were
+recorded again from its layout afterwards. The strict antenna check and
+the final equivalence step also ran on its layout
+(``antenna_strict.rst``, ``equivalence_final.rst``).
