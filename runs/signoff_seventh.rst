@@ -83,9 +83,8 @@ The record check holds the main figures to ``runs/signoff.csv``, which
 still held sign-off 5's layout. The change moved three of them past their
 2% band. The power fell by the scan_out[1] pad's 6.2 mW, the routing of
 the new placement is 3.3% shorter, and the endpoints under an exception
-fell from 254 to 248, whose cause was not traced. We had not renewed the
-file before the run. The
-figures were then recorded from this layout with ``signoff run
+fell from 254 to 248 (traced below). The file had not been renewed before
+the run. The figures were then recorded from this layout with ``signoff run
 signoff/epu_chip.toml --record --only
 bench,size,placement,routing,power,slack,constrained,exceptions,record``
 on the same build folder (``--out build/signoff-record``, 6 minutes), and
@@ -100,6 +99,31 @@ build/signoff-record2``)::
 No whole run has been made since, so this layout has no whole run that
 ends SIGNOFF OPEN yet. The record check's 18th item was not judged in the
 partial run.
+
+Endpoints under an exception
+----------------------------
+
+The exceptions check counts, for each exception, the endpoints that it
+reaches. Its audit of func mode at the slow corner
+(``timing/func/slow_1p08V_125C/audit.tsv`` under the run's folder) lists
+them by clock pair. Set beside sign-off 6's, three crossings each lost one
+endpoint, and each is counted twice, under the crossing's set_max_delay
+and its set_false_path -hold (``constraints/epu_chip.func.sdc`` lines 86
+to 99)::
+
+    adc_clk  -> core_clk   25 -> 24   u_core.u_fifo.rd_gray[0]$_DFF_PN0_/SCD
+    ring_clk -> core_clk   42 -> 41   u_core.u_tables.u_curve.rdata[1]$_DFF_P_/SCD
+    core_clk -> ring_clk   35 -> 34   u_core.u_clk_rst.u_ring_reset.stage1$_DFF_PN0_/SCD
+
+All three are scan data pins. Traced through the hand-off netlists of
+both runs (``build/views/epu_chip.v``), each of them was fed in sign-off 6
+by a scan lockup latch at a chain's change of clock (scan_lockup_1, 12 and
+8), which the check counts as a path from the latch's clock. In sign-off 7
+rd_gray[0] follows rd_bin[3] (core_clk), ring_reset.stage1 follows
+u_ring.shift[12] (ring_clk), and curve rdata[1] is the first flop of chain
+3, fed from the scan_in[3] pad. The func mode holds scan_en at 0, so no
+functional path changed. The other crossings (core_clk to adc_clk, and
+core_clk to echo_div and back) kept their endpoints.
 
 Figures that moved
 ------------------
