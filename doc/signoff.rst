@@ -39,14 +39,14 @@ Targets
 Setup is timed at the slow corner and hold at the slow and fast corners.
 Power, drop and current density are taken at the typical corner, where the
 command computes the workload's power. Every figure below comes from
-sign-off 7: the whole ``make signoff`` on a clean checkout of commit
-6a2a01b (``runs/signoff_seventh.rst``), and from the own checks that it
-ran on its layout. Its verdict was SIGNOFF FAIL on the record check alone,
-whose recorded figures were then renewed from its layout. Release 1.1's
-figures are in ``runs/signoff_sixth.rst``.
+sign-off 8: the whole ``make signoff`` on a clean checkout of commit
+89000a7 (``runs/signoff_eighth.rst``), and from the own checks that it
+ran on its layout. Its verdict was SIGNOFF OPEN, with routing's ``tool:``
+row the only open item. It is the release run of release 1.2, whose layout
+is sign-off 7's; release 1.1's figures are in ``runs/signoff_sixth.rst``.
 
 ======================  ==================  ======================  ===================================
-Target                  Limit               Check                   Sign-off 7
+Target                  Limit               Check                   Sign-off 8
 ======================  ==================  ======================  ===================================
 Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
                                                                     lockup latch borrows time
@@ -86,7 +86,7 @@ because the SDC's board driver (sg13g2_buf_4) takes 2.4 ns to charge about
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slack check of sign-off 7 times each mode at each corner with its own
+The slack check of sign-off 8 times each mode at each corner with its own
 extraction and 5% OCV. At the fast corner the kit ships the SRAM Liberty
 at 1.32 V and -55 C only, so the flow and the slack check (as its
 ``timing/*/fast_1p32V_m40C/sta.tcl`` scripts show) read that view beside
@@ -191,8 +191,8 @@ out.
 
 On the release 1.0 layout, the final GDS of sign-off 5 with seal ring and
 fill, it found no marker in any of the 31 categories, in 1 hour 18
-minutes, and none on the layouts of sign-off 6 and sign-off 7 either, in
-1 hour 28 minutes and 1 hour 43 minutes (``runs/antenna_strict.rst``).
+minutes, and none on the layouts of sign-offs 6, 7 and 8 either, in
+1 hour 28 minutes, 1 hour 43 minutes and 52 minutes (``runs/antenna_strict.rst``).
 
 Equivalence of the final netlist
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -205,8 +205,8 @@ the bond pads, pad fillers and corners from its copy because they have no
 logic. On the final netlist of sign-off 5, which sign-off 6's equals byte
 for byte, it proved the design equal to the
 synthesis tool's reading of the RTL in 31 s, with none of 23,610 compare
-points left open, and on that of sign-off 7 in 30 s, with none of 23,605
-left open. A copy with one xnor2 cell made an xor2 failed it
+points left open, and on those of sign-offs 7 and 8 in 30 s and 12 s,
+with none of 23,605 left open. A copy with one xnor2 cell made an xor2 failed it
 (``runs/equivalence_final.rst``). The step is not one of the own checks of
 ``make signoff``, since it stands beside the command's rtl check rather
 than for a target that the command leaves out.
@@ -256,7 +256,7 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-The worst element of each layer in sign-off 7 is given in the next
+The worst element of each layer in sign-off 8 is given in the next
 section.
 
 IR drop and current density at the peak workload
@@ -264,7 +264,7 @@ IR drop and current density at the peak workload
 
 The power and ir checks load the grid with the chip's power over one pass
 of the workload bench, the busiest stretch of a measurement. Every figure
-in this section comes from sign-off 7, at the typical corner
+in this section comes from sign-off 8, at the typical corner
 (typ_1p20V_25C) in func mode.
 
 Power window
@@ -354,7 +354,7 @@ The drop at 1 x is the ir check's item text. ``make ir-picture``
 
 .. figure:: ../runs/ir_vdd.png
 
-   VDD drop of sign-off 7 at the workload's load. Each pixel (9.5 um) shows
+   VDD drop of sign-off 8 at the workload's load. Each pixel (9.5 um) shows
    its worst pin, grey holds no pin and the cross marks the worst pin. The
    blank rectangles are the SRAMs.
 
@@ -366,7 +366,7 @@ y = 1,633 um, with ``clk_branch_pass``, ``clk_branch_free``,
 Current density at 1.25 times the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make current-density`` ran on sign-off 7's folder as one of the own
+``make current-density`` ran on sign-off 8's folder as one of the own
 checks. It passed with no element over 70% of the DC limit at 1.25 times
 the load. The table gives the worst element of each layer, as a share of
 the DC limit. The shares are estimates, since the currents include the

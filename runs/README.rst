@@ -32,6 +32,7 @@ coverage, quiet scene      bench, gatesim      n/a        n/a        n/a      n/
 extra DRC rules, release   drc, GDS            n/a        n/a        n/a      n/a       14     release layout              drc_extra_release.rst
 sign-off 6, finger links   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_sixth.rst
 sign-off 7, chain ends     sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_seventh.rst
+sign-off 8, release run    sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_eighth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -80,3 +81,10 @@ routing's ``tool:`` row, and every own check passed. The figures were
 recorded again from its layout afterwards. The strict antenna check and
 the final equivalence step also ran on its layout
 (``antenna_strict.rst``, ``equivalence_final.rst``).
+Sign-off 8 is the whole ``make signoff`` on a clean checkout of commit
+89000a7, whose build inputs are sign-off 7's and whose
+``runs/signoff.csv`` holds sign-off 7's figures. It ended SIGNOFF OPEN
+with every check passed but routing's ``tool:`` row, and every own check
+passed; its figures equal sign-off 7's. Release 1.2 has this run's layout
+and figures. The strict antenna check and the final equivalence step ran
+on its outputs too.

@@ -11,8 +11,9 @@ GDS, counts a net as protected when any diffusion joins it at any layer,
 and then allows a cumulative metal ratio of 20,000. A net that is built up
 on a lower metal and joins its driver only through a higher one escapes
 both. The command's notes on this kit give a stricter copy of the deck for
-such nets. These runs apply it to the release layout, the final GDS of
-sign-off 5 (``signoff_fifth.rst``), with seal ring and fill.
+such nets. These runs apply it to the final GDS, with seal ring and fill,
+of the release 1.0 layout (sign-off 5, ``signoff_fifth.rst``) and of the
+layouts that followed it, up to release 1.2's (sign-off 8).
 
 Runs
 ----
@@ -29,6 +30,8 @@ by hand, 2026-12-26         kit deck with the four     09:20        1 h 18 m  2.
 2026-12-26                  with finger pad links
 ``antenna_strict.sh``,      the same, on sign-off 7's  17:38        1 h 43 m  2.9 GB     0
 2026-12-26                  GDS (new chain ends)
+``antenna_strict.sh``,      the same, on sign-off 8's  01:31        52 m      2.9 GB     0
+2026-12-27                  GDS (release 1.2)
 ==========================  =========================  ===========  ========  =========  =======
 
 The first run used the edits by hand (``sed`` on the kit's deck into a
@@ -46,7 +49,11 @@ script of commit 6a2a01b with four threads on a copy of sign-off 7's
 ``build/final/epu_chip.gds``, taken once the GDS stage of that run had
 written it, while the sign-off command ran beside it
 (``signoff_seventh.rst``). The scan chains' new ends changed placement and
-routing, so this layout needed a run of its own.
+routing, so this layout needed a run of its own. The fifth ran the
+committed script of commit 89000a7 with four threads on a copy of
+sign-off 8's ``build/final/epu_chip.gds`` in a second checkout, while the
+sign-off command's drc check ran beside it (``signoff_eighth.rst``). Its
+peak memory is that of ``/usr/bin/time -v``.
 
 The deck read 93,733,577 polygons (10,270,115 on Activ, 8,207,224 on
 GatPoly, fill included). Each of the 13 connection steps, Metal1 to
@@ -71,4 +78,4 @@ the deck's other antenna rules have no marker either.
 The check was seen to fail on the small layouts of ``make
 antenna-strict-test`` (``doc/signoff.rst``), one of which the kit's deck
 passes. It is not part of ``make signoff``, so the records of sign-offs 5,
-6 and 7 do not include it; this record holds its runs on their layouts.
+6, 7 and 8 do not include it; this record holds its runs on their layouts.

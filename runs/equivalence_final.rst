@@ -91,3 +91,23 @@ common                            3,067       23,605
 open                              0           0
 broken                            0           0
 ================================  ==========  ==========
+
+Layout of sign-off 8
+--------------------
+
+Sign-off 8, the release run of release 1.2, rebuilt the layout of commit
+89000a7, whose build inputs are those of commit 6a2a01b. Its hand-off
+netlist was copied, with the rest of its build folder but the sign-off
+results, into a second checkout of the same commit, where ``make
+equivalence EQUIV_STAGE=final`` ran with four threads while the sign-off
+command went on. It took 12 s and proved the netlist equal to the RTL, on
+the same terms as above, with seven loading cells let off.
+
+================================  ==========  ==========
+Compare points                    Reference   Final
+================================  ==========  ==========
+collected                         3,067       23,605
+common                            3,067       23,605
+open                              0           0
+broken                            0           0
+================================  ==========  ==========

@@ -98,7 +98,8 @@ build/signoff-record2``)::
 
 No whole run has been made since, so this layout has no whole run that
 ends SIGNOFF OPEN yet. The record check's 18th item was not judged in the
-partial run.
+partial run. Sign-off 8 (``signoff_eighth.rst``) later made the whole run on this
+record, with no build input changed, and ended SIGNOFF OPEN.
 
 Endpoints under an exception
 ----------------------------
