@@ -33,6 +33,7 @@ extra DRC rules, release   drc, GDS            n/a        n/a        n/a      n/
 sign-off 6, finger links   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_sixth.rst
 sign-off 7, chain ends     sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_seventh.rst
 sign-off 8, release run    sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_eighth.rst
+routing alone, sign-off 8  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 8 layout           signoff_eighth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -88,3 +89,6 @@ with every check passed but routing's ``tool:`` row, and every own check
 passed; its figures equal sign-off 7's. Release 1.2 has this run's layout
 and figures. The strict antenna check and the final equivalence step ran
 on its outputs too.
+The last row ran the routing check alone on sign-off 8's layout after the
+command's notes on closing changed, with the same version 1.6d. Its
+top_layer item failed on the same 54 port shapes.

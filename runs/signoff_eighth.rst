@@ -86,6 +86,20 @@ version 1.6d, and failed on the same 54 port shapes at the bond pads as in
 sign-offs 5, 6 and 7. It stays a ``tool:`` row in ``signoff/pending``, and
 the own signal-layers check stands in.
 
+The command's notes on closing changed later, with its version still
+1.6d, so the routing check ran once more alone on this run's layout
+(``signoff run signoff/epu_chip.toml --only routing --out
+build/signoff-routing-s11``, 101 s). It failed in the same way::
+
+    OPEN  routing      4 of 5 items passed, 101 s
+            fail top_layer: 54 nets above Metal5: adc_clk on TopMetal2 at 105.000 524.000 um, ...
+    figures: wire_length_um=2.5089e+06
+
+The same notes say that a timing view written with several corners
+loaded gets the slow corner's delays. The views of this run were written
+one corner a session, and their echo_data[0] cell_rise tables start at
+6.47 ns in the slow view, 3.91 ns in the typical and 2.65 ns in the fast.
+
 Run times
 ---------
 
