@@ -105,7 +105,7 @@ $(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(ECO_DEF) $(CLOCK_C
 	    || { tail -10 $(CLOCK_CHECK_DIR)/$$corner.log; failed=1; }; \
 	done; \
 	[ $$failed -eq 0 ]
-	touch $@
+	@touch $@
 
 clean: clean-backend
 

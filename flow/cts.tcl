@@ -693,32 +693,24 @@ proc repair_design_uncased {} {
 repair_design_uncased
 
 # Setup is repaired at the slow corner and hold at the fast one, in both
-# modes. Two groups of ends keep more hold in hand, given for the repair
+# modes. The memories' inputs keep more hold in hand, given for the repair
 # alone as hold uncertainty at their clock pins (the SDC's 0.05 ns plus
-# the extra): the memories' inputs, whose hold sign-off reads 0.05 ns
-# tighter than this session, and the echo_div registers, since a session
-# with two corners times a divided clock otherwise than one corner at a
-# time.
+# the extra), because sign-off reads their hold 0.05 ns tighter than this
+# session. The echo_div registers get no extra here: a session with two
+# corners times a divided clock otherwise than one corner at a time, so
+# the ECO stage, one corner a session, repairs their hold.
 set setup_margin 0.1
 set hold_margin 0.05
 set macro_hold_extra 0.05
-set echo_hold_extra 0.05
 set macro_clock_pins {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     lappend macro_clock_pins {*}[get_pins -filter "is_clock" [$inst getName]/*]
   }
 }
-set echo_clock_pins {}
-foreach pin [all_registers -clock_pins] {
-  if {"echo_div" in [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-    lappend echo_clock_pins $pin
-  }
-}
 foreach mode {func shift} {
   set_mode $mode
   set_clock_uncertainty -hold [expr {0.05 + $macro_hold_extra}] $macro_clock_pins
-  set_clock_uncertainty -hold [expr {0.05 + $echo_hold_extra}] $echo_clock_pins
 }
 
 set buffers_before [dict create]
@@ -730,7 +722,7 @@ repair_timing -hold -hold_margin $hold_margin
 
 foreach mode {func shift} {
   set_mode $mode
-  unset_clock_uncertainty -hold [concat $macro_clock_pins $echo_clock_pins]
+  unset_clock_uncertainty -hold $macro_clock_pins
 }
 repair_design_uncased
 set_mode func
