@@ -213,4 +213,11 @@ CORNER is slow_1p08V_125C, typ_1p20V_25C or fast_1p32V_m40C. Note that
 write_timing_model leaves out the exceptions with -to (scan_out, irq and
 fault), so the model is tighter there than sign-off. The written SDC has no
 comments, and the reason for each exception stays in ``constraints/``.
+
+Against the sign-off command's extraction of the same layout (``make
+spef-compare``, ``runs/spef_compare.rst``), the SPEF views carry 2.4% more
+capacitance in all, and 0.3% more on the nets of 20 fF and up (the
+middle 98% of those nets lie between -5% and +8%). The clock structure's
+wide nets carry about 37% less resistance in the views. The 54 port nets,
+with their bond pads' plates, are in the views alone.
 ``doc/timing.rst`` is generated from the netlist, SDC and SPEF views.

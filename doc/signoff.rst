@@ -24,6 +24,8 @@ Command                    What it does
 ``make power-split``       power of the last sign-off run by part of the chip
 ``make ir-picture``        picture of that run's VDD drop (``runs/ir_vdd.png``)
 ``make final-picture``     picture of the final layout (``runs/layout.png``)
+``make spef-compare``      the SPEF views against the last sign-off run's
+                           extraction, net by net
 =========================  ==================================================
 
 ``make signoff`` fails unless the command's verdict is SIGNOFF PASS or

@@ -76,3 +76,15 @@ timing-report: $(TIMING_VIEWS) scripts/timing_report.tcl scripts/timing_tables.p
 	done; done; [ $$failed -eq 0 ]
 	python3 scripts/timing_tables.py --reports $(TIMING_DIR) --layout $(VIEWS_DEF) --commit $(TIMING_COMMIT) \
 	  --out doc/timing.rst
+
+# PARASITICS COMPARISON
+# The views' SPEF against the sign-off command's extraction of the same
+# layout, net by net, read from the last whole sign-off run.
+.PHONY: spef-compare
+
+spef-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner"; \
+	  python3 scripts/spef_compare.py $(VIEWS_DIR)/$(TOP)_$$corner.spef \
+	    $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef || exit 1; \
+	done
