@@ -34,6 +34,8 @@ sign-off 6, finger links   sign-off with GDS   0.000      0.000      +0.076   0 
 sign-off 7, chain ends     sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_seventh.rst
 sign-off 8, release run    sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_eighth.rst
 routing alone, sign-off 8  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 8 layout           signoff_eighth.rst
+sign-off 9, tree margin    sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_ninth.rst
+SPEF views, net by net     hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           spef_compare.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -89,6 +91,13 @@ with every check passed but routing's ``tool:`` row, and every own check
 passed; its figures equal sign-off 7's. Release 1.2 has this run's layout
 and figures. The strict antenna check and the final equivalence step ran
 on its outputs too.
-The last row ran the routing check alone on sign-off 8's layout after the
-command's notes on closing changed, with the same version 1.6d. Its
-top_layer item failed on the same 54 port shapes.
+The routing-alone row ran the routing check alone on sign-off 8's layout
+after the command's notes on closing changed, with the same version 1.6d.
+Its top_layer item failed on the same 54 port shapes.
+Sign-off 9 is the whole ``make signoff`` on a clean checkout of commit
+1b53ffc, whose clock tree stage lost an echo_div hold margin that had
+never taken effect. It rebuilt sign-off 8's layout byte for byte (the
+GDS apart from its date stamps) and ended SIGNOFF OPEN on the same row,
+with every figure equal to sign-off 8's and every own check passed. The
+last row compared the SPEF views of sign-off 9 with the command's own
+extraction of that layout, net by net.
