@@ -81,6 +81,31 @@ $(ECO_DEF): $(ECO_DIR)/inputs.sha256 $(ROUTE_DEF)
 
 $(ECO_DB): $(ECO_DEF)
 
+# ECO HOLD
+# Hold before and after each ECO step, timed as the step times it, with
+# the count of hold cells in its database (runs/eco_hold.rst).
+ECO_HOLD_DIR := $(BUILD)/eco_hold
+
+.PHONY: eco-hold
+
+eco-hold: $(ECO_DEF)
+	@mkdir -p $(ECO_HOLD_DIR)
+	@rm -f $(ECO_HOLD_DIR)/report.txt
+	@input=$(ROUTE_DB); \
+	for corner in $(ECO_CORNERS); do \
+	  for state in before after; do \
+	    if [ $$state = before ]; then db=$$input; else db=$(ECO_DIR)/$$corner.odb; fi; \
+	    BUILD_DIR=$(BUILD) CORNERS=$$corner HOLD_DB=$$db HOLD_SPEF=$(ECO_DIR)/$${corner}_$$state.spef \
+	      HOLD_LABEL=$$state $(LAYOUT_TOOL) -exit scripts/eco_hold.tcl \
+	      > $(ECO_HOLD_DIR)/$${corner}_$$state.log 2>&1 \
+	      || { tail -10 $(ECO_HOLD_DIR)/$${corner}_$$state.log; exit 1; }; \
+	    grep -E '^eco hold: ' $(ECO_HOLD_DIR)/$${corner}_$$state.log | tee -a $(ECO_HOLD_DIR)/report.txt \
+	      | grep -q . || { tail -10 $(ECO_HOLD_DIR)/$${corner}_$$state.log; exit 1; }; \
+	  done; \
+	  input=$(ECO_DIR)/$$corner.odb; \
+	done; \
+	cat $(ECO_HOLD_DIR)/report.txt
+
 # CLOCK CHECK
 # Insertion and skew of core_clk on the final database, with the hand-off
 # SPEF of each corner, one session a corner.
@@ -110,4 +135,4 @@ $(CLOCK_CHECK_DIR)/passed: $(CLOCK_CHECK_DIR)/inputs.sha256 $(ECO_DEF) $(CLOCK_C
 clean: clean-backend
 
 clean-backend:
-	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(CLOCK_CHECK_DIR)
+	rm -rf $(CTS_DIR) $(ROUTE_DIR) $(ECO_DIR) $(ECO_HOLD_DIR) $(CLOCK_CHECK_DIR)

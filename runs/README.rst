@@ -36,6 +36,8 @@ sign-off 8, release run    sign-off with GDS   0.000      0.000      +0.087   0 
 routing alone, sign-off 8  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 8 layout           signoff_eighth.rst
 sign-off 9, tree margin    sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_ninth.rst
 SPEF views, net by net     hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           spef_compare.rst
+routing alone, sign-off 9  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           signoff_ninth.rst
+ECO hold cells             ECO steps           n/a        n/a        +0.067   n/a       n/a    780 hold cells              eco_hold.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -99,5 +101,10 @@ Sign-off 9 is the whole ``make signoff`` on a clean checkout of commit
 never taken effect. It rebuilt sign-off 8's layout byte for byte (the
 GDS apart from its date stamps) and ended SIGNOFF OPEN on the same row,
 with every figure equal to sign-off 8's and every own check passed. The
-last row compared the SPEF views of sign-off 9 with the command's own
-extraction of that layout, net by net.
+SPEF row compared the SPEF views of sign-off 9 with the command's own
+extraction of that layout, net by net. The second routing-alone row ran
+the routing check alone once more on sign-off 9's layout, with the same
+version 1.6d, and failed on the same 54 port shapes. The ECO hold row
+timed each ECO step's input and output on sign-off 9's build as the step
+times them; its hold column is the fast corner's worst after the ECO, with
+the step's memory clock pin uncertainty.

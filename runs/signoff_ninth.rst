@@ -84,6 +84,13 @@ Lines from the log (``build/signoff/run.log``)::
 The top_layer item failed on the same 54 port shapes at the bond pads as
 in sign-offs 5 to 8, and stays a ``tool:`` row in ``signoff/pending``.
 
+The routing check ran once more alone on this run's layout, with the same
+version 1.6d (``signoff run signoff/epu_chip.toml --only routing --out
+build/signoff-routing-s13``, 90 s), and failed in the same way::
+
+    OPEN  routing      4 of 5 items passed, 90 s
+            fail top_layer: 54 nets above Metal5: adc_clk on TopMetal2 at 105.000 524.000 um, adc_data[0] on TopMetal2 at 105.000 646.000 um, ... and 49 more [open: tool: ...]
+
 Run times
 ---------
 

@@ -1,0 +1,69 @@
+Hold cells of the ECO stage
+===========================
+
+The ECO of the final layout adds 125, 43 and 190 cells at the slow,
+typical and fast corners (``build/eco/changes_CORNER.txt``), although its
+own figures before the repair show no hold end under the stage's margin at
+the slow and typical corners and only one at the fast corner. ``make
+eco-hold`` (``scripts/eco_hold.tcl``) now times each ECO step's input and
+output as the step times them: the same database and SPEF, both modes at
+the step's corner, and the stage's hold margin (0.02 ns) and memory clock
+pin uncertainty (0.10 ns in place of the constraints' 0.05 ns), which the
+script reads from ``flow/eco.tcl``. It ran on the build folder of sign-off
+9 (commit 1b53ffc), whose layout is byte for byte that of sign-off 8. The
+script fails when an input file, the margin in ``flow/eco.tcl`` or the
+memory pins are missing.
+
+Results
+-------
+
+From ``build/eco_hold/report.txt``::
+
+    eco hold: before slow       worst   0.163 ns, ends under 0.020 ns:   0, memory inputs worst   0.163 ns, hold cells 422
+    eco hold: before shift_slow worst   0.158 ns, ends under 0.020 ns:   0, memory inputs worst   0.163 ns, hold cells 422
+    eco hold: after  slow       worst   0.195 ns, ends under 0.020 ns:   0, memory inputs worst   0.195 ns, hold cells 547
+    eco hold: after  shift_slow worst   0.194 ns, ends under 0.020 ns:   0, memory inputs worst   0.194 ns, hold cells 547
+    eco hold: before typ        worst   0.058 ns, ends under 0.020 ns:   0, memory inputs worst   0.058 ns, hold cells 547
+    eco hold: before shift_typ  worst   0.058 ns, ends under 0.020 ns:   0, memory inputs worst   0.058 ns, hold cells 547
+    eco hold: after  typ        worst   0.123 ns, ends under 0.020 ns:   0, memory inputs worst   0.123 ns, hold cells 590
+    eco hold: after  shift_typ  worst   0.063 ns, ends under 0.020 ns:   0, memory inputs worst   0.123 ns, hold cells 590
+    eco hold: before fast       worst   0.027 ns, ends under 0.020 ns:   0, memory inputs worst   0.027 ns, hold cells 590
+    eco hold: before shift_fast worst   0.001 ns, ends under 0.020 ns:   1, memory inputs worst   0.027 ns, hold cells 590
+    eco hold: after  fast       worst   0.067 ns, ends under 0.020 ns:   0, memory inputs worst   0.067 ns, hold cells 780
+    eco hold: after  shift_fast worst   0.067 ns, ends under 0.020 ns:   0, memory inputs worst   0.067 ns, hold cells 780
+
+The hold cells are the instances named ``hold*`` by the repair and
+``eco_hold_*`` by the stage's own delay cells. The clock tree stage left
+422 of them; the ECO added 125, 43 and 190 (189 from the repair and the
+delay cell in front of scan_lockup_11/D at the fast corner).
+
+Reading
+-------
+
+- At the slow and typical corners no end was under the margin before the
+  repair, and at the fast corner only scan_lockup_11/D in shift mode,
+  which the repair does not buffer (its driver's net is a clock in func
+  mode) and the stage's delay cell mends. The 357 cells from the repair
+  therefore cure no end under the margin. The layout tool's hold repair
+  by default also keeps slack in hand at ends that meet the margin, and
+  that is where the cells went: with the stage's uncertainty, the memory
+  inputs' worst hold rose from +0.163 to +0.195 ns at the slow corner,
+  +0.058 to +0.123 ns at the typical and +0.027 to +0.067 ns at the fast.
+- With the constraints' own 0.05 ns at the memory clock pins, the fast
+  corner's memory inputs read +0.077 ns before the repair and +0.117 ns
+  after. Sign-off 9's hold report at the fast corner lists the five
+  thinnest core_clk ends of each mode. No memory input is among them, and
+  the fifth is at +0.118 ns in func and +0.113 ns in shift, so sign-off
+  reads the memory inputs at least that high.
+- An earlier note that the fast corner's 189 repair cells gained no slack
+  judged them by the worst end alone, scan_lockup_11/D, which they could
+  not reach. They widen the memory inputs' hold margin instead.
+
+Not done
+--------
+
+The ECO was not run with that padding turned off, so the cells, area and
+power it would save, and the hold that sign-off would then read at the
+memory inputs, are not known. The 422 hold cells of the clock tree stage
+were not timed in this way. The layout stays as it is: sign-off 8 and 9
+pass every hold check with it.
