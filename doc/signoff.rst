@@ -26,6 +26,10 @@ Command                    What it does
 ``make final-picture``     picture of the final layout (``runs/layout.png``)
 ``make spef-compare``      the SPEF views against the last sign-off run's
                            extraction, net by net
+``make ndr-resistance``    each SPEF's net resistance against the final
+                           DEF's wires and vias, by non-default rule
+``make eco-hold``          hold before and after each ECO step, timed as
+                           the step times it
 =========================  ==================================================
 
 ``make signoff`` fails unless the command's verdict is SIGNOFF PASS or

@@ -88,3 +88,15 @@ spef-compare: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spe
 	  python3 scripts/spef_compare.py $(VIEWS_DIR)/$(TOP)_$$corner.spef \
 	    $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef || exit 1; \
 	done
+
+# Each SPEF's net resistance, fitted to the final DEF's wires at the
+# layers' default widths and to its vias, for the nets of each
+# non-default rule and for plain signal nets (runs/spef_compare.rst).
+.PHONY: ndr-resistance
+
+ndr-resistance: $(VIEWS_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP)_$(corner).spef)
+	@for corner in $(VIEW_CORNERS); do \
+	  echo "$$corner"; \
+	  python3 scripts/ndr_resistance.py $(LEF_TECH) $(VIEWS_DEF) $(VIEWS_DIR)/$(TOP)_$$corner.spef \
+	    $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef || exit 1; \
+	done

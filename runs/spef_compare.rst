@@ -60,7 +60,42 @@ Reading
 - The clock structure's nets, routed under a non-default rule of twice
   the width, differ most: the views give them about 37% less resistance
   and up to 20% more capacitance (clknet_branch_pass 1.72 against
-  2.71 kohm). The cause was not traced.
+  2.71 kohm). The resistance is traced below; the capacitance was not.
+
+Resistance of the wide clock nets
+---------------------------------
+
+``make ndr-resistance`` (``scripts/ndr_resistance.py``) reads each
+routed net's wires and vias from the final DEF, computes its wire
+resistance from the technology LEF's sheet resistance at each layer's
+default width, and fits each SPEF's net resistance as a multiple of that
+plus a resistance a via, for the nets of each non-default rule and for
+3,000 plain signal nets. It fails on a DEF wire or line that it cannot
+read and on a net missing from a SPEF. Typical corner, on sign-off 9's
+build (the other corners give the same figures)::
+
+    CTS_NDR_0: 56 routed nets, drawn at Metal1 0.16, Metal2 0.2, Metal3 0.2, Metal4 0.2, Metal5 0.2, TopMetal1 1.64, TopMetal2 2 um
+      build/views/epu_chip_typ_1p20V_25C.spef: R = 0.854 x (wire R at the default width) + 20.0 ohm a via, median error 0.0%
+      build/signoff/epu_chip/parasitics/typ_1p20V_25C.spef: R = 0.852 x (wire R at the default width) + 20.1 ohm a via, median error 0.2%
+    clock_structure: 165 routed nets, drawn at Metal1 0.32, Metal2 0.4, Metal3 0.4, Metal4 0.4, Metal5 0.4, TopMetal1 3.28, TopMetal2 4 um
+      wire resistance at the drawn width over that at the default width: 0.509
+      build/views/epu_chip_typ_1p20V_25C.spef: R = 0.426 x (wire R at the default width) + 20.1 ohm a via, median error 0.1%
+      build/signoff/epu_chip/parasitics/typ_1p20V_25C.spef: R = 0.856 x (wire R at the default width) + 20.1 ohm a via, median error 0.2%
+    no rule (signal): 3000 routed nets, drawn at the layers' default widths
+      build/views/epu_chip_typ_1p20V_25C.spef: R = 0.854 x (wire R at the default width) + 20.0 ohm a via, median error 0.0%
+      build/signoff/epu_chip/parasitics/typ_1p20V_25C.spef: R = 0.854 x (wire R at the default width) + 20.1 ohm a via, median error 0.1%
+
+Both extractions give plain nets 0.854 times the LEF's wire resistance and
+20 ohm a via. On the 165 nets of the clock_structure rule, whose wires the
+DEF draws at twice the default width (tapers at the pins aside), the views
+give half that factor, as the drawn width gives, and the sign-off
+extraction gives the plain nets' factor, as the default width gives. The
+views' resistance of these nets thus follows the drawn wires, and
+sign-off times them with the wire resistance of wires half as wide. What
+that does to the clock arrivals that sign-off reads was not measured. The
+nets of the
+CTS_NDR_0 rule are drawn at the default width on Metal1 to Metal5 and
+agree.
 
 Slack
 -----
@@ -83,5 +118,6 @@ shift  fast_1p32V_m40C  +23.192       +23.641       +0.094       +0.087
 =====  ===============  ============  ============  ===========  ===========
 
 Not done here: the coupling capacitances were not compared one by one,
-and the resistor networks were compared only as sums, not by their delay
-at the pins.
+the resistor networks were compared only as sums, not by their delay at
+the pins, and the clock nets' higher capacitance in the views was not
+traced.
