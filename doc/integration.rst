@@ -218,9 +218,9 @@ Against the sign-off command's extraction of the same layout (``make
 spef-compare``, ``runs/spef_compare.rst``), the SPEF views carry 2.4% more
 capacitance in all, and 0.3% more on the nets of 20 fF and up (the
 middle 98% of those nets lie between -5% and +8%). The clock structure's
-wide nets carry about 37% less resistance in the views, whose wire
-resistance follows the drawn width of twice the default, where the
-sign-off extraction's follows the default width (``make
-ndr-resistance``). The 54 port nets,
+wide nets carry about 19% less resistance and 19% more capacitance in the
+views, which follow the drawn width of twice the default, where the
+sign-off extraction follows the default width (``make ndr-resistance``,
+``make ndr-width``). The 54 port nets,
 with their bond pads' plates, are in the views alone.
 ``doc/timing.rst`` is generated from the netlist, SDC and SPEF views.

@@ -28,6 +28,8 @@ Command                    What it does
                            extraction, net by net
 ``make ndr-resistance``    each SPEF's net resistance against the final
                            DEF's wires and vias, by non-default rule
+``make ndr-width``         the wide clock nets extracted once more at the
+                           default width, against the views and sign-off
 ``make eco-hold``          hold before and after each ECO step, timed as
                            the step times it
 =========================  ==================================================

@@ -100,3 +100,23 @@ ndr-resistance: $(VIEWS_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP
 	  python3 scripts/ndr_resistance.py $(LEF_TECH) $(VIEWS_DEF) $(VIEWS_DIR)/$(TOP)_$$corner.spef \
 	    $(BUILD)/signoff/$(TOP)/parasitics/$$corner.spef || exit 1; \
 	done
+
+# The wide clock nets extracted once more with their rule taken off, so
+# at the default width, against the views and the sign-off extraction at
+# the typical corner (runs/spef_compare.rst).
+NDR_WIDTH_DIR := $(BUILD)/ndr_width
+NDR_WIDTH_RULE := clock_structure
+NDR_WIDTH_CORNER := typ_1p20V_25C
+
+.PHONY: ndr-width
+
+ndr-width: $(VIEWS_DEF) $(VIEWS_DIR)/$(TOP)_$(NDR_WIDTH_CORNER).spef $(FLOW_SETUP) flow/extraction.tcl
+	rm -rf $(NDR_WIDTH_DIR)
+	@mkdir -p $(NDR_WIDTH_DIR)
+	python3 scripts/ndr_capacitance.py strip $(VIEWS_DEF) $(NDR_WIDTH_RULE) $(NDR_WIDTH_DIR)/default_width.def
+	CORNERS=typ BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) EXTRACT_DEF=$(NDR_WIDTH_DIR)/default_width.def \
+	  EXTRACT_SPEF=$(NDR_WIDTH_DIR)/default_width.spef $(LAYOUT_TOOL) -exit scripts/extract_def.tcl \
+	  > $(NDR_WIDTH_DIR)/extract.log 2>&1 || { tail -20 $(NDR_WIDTH_DIR)/extract.log; exit 1; }
+	python3 scripts/ndr_capacitance.py compare $(VIEWS_DEF) $(NDR_WIDTH_RULE) \
+	  views=$(VIEWS_DIR)/$(TOP)_$(NDR_WIDTH_CORNER).spef default_width=$(NDR_WIDTH_DIR)/default_width.spef \
+	  signoff=$(BUILD)/signoff/$(TOP)/parasitics/$(NDR_WIDTH_CORNER).spef

@@ -102,8 +102,9 @@ never taken effect. It rebuilt sign-off 8's layout byte for byte (the
 GDS apart from its date stamps) and ended SIGNOFF OPEN on the same row,
 with every figure equal to sign-off 8's and every own check passed. The
 SPEF row compared the SPEF views of sign-off 9 with the command's own
-extraction of that layout, net by net, and traced the resistance of the
-wide clock nets to the width that each extraction takes. The second routing-alone row ran
+extraction of that layout, net by net, and traced the resistance and,
+by a second extraction at the default width, the capacitance of the wide
+clock nets to the width that each extraction takes. The second routing-alone row ran
 the routing check alone once more on sign-off 9's layout, with the same
 version 1.6d, and failed on the same 54 port shapes. The ECO hold row
 timed each ECO step's input and output on sign-off 9's build as the step

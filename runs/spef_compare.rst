@@ -60,7 +60,8 @@ Reading
 - The clock structure's nets, routed under a non-default rule of twice
   the width, differ most: the views give them about 37% less resistance
   and up to 20% more capacitance (clknet_branch_pass 1.72 against
-  2.71 kohm). The resistance is traced below; the capacitance was not.
+  2.71 kohm). Both are traced below to the width at which each
+  extraction takes these wires.
 
 Resistance of the wide clock nets
 ---------------------------------
@@ -97,6 +98,31 @@ nets of the
 CTS_NDR_0 rule are drawn at the default width on Metal1 to Metal5 and
 agree.
 
+Capacitance of the wide clock nets
+----------------------------------
+
+``make ndr-width`` (``scripts/ndr_capacitance.py``,
+``scripts/extract_def.tcl``) writes the final DEF once more with the
+clock_structure rule taken off its 166 nets, so that the DEF reader gives
+their wires the default width, extracts that layout at the typical corner
+as the views are extracted, and sums the rule's nets in each SPEF. It ran
+on a copy of sign-off 9's build folder, whose views it rebuilt
+byte for byte::
+
+    166 nets taken off the rule clock_structure
+    166 nets of the rule clock_structure, totals against signoff
+      views: 2.8726 pF (1.187), 24389.7 ohm (0.810)
+      default_width: 2.4081 pF (0.995), 29931.8 ohm (0.995)
+      signoff: 2.4200 pF (1.000), 30094.5 ohm (1.000)
+
+At the default width our extraction gives these nets the capacitance and
+resistance of the sign-off extraction within 0.5%, the same agreement as
+for all nets of 20 fF and up. The views' 19% more capacitance and 19%
+less resistance on the wide clock nets thus both come from the drawn width
+of twice the default, which the views follow and the sign-off extraction
+does not. The script fails on a rule with no net, on a SPEF without a net
+of the rule and on a SPEF with no net. It was seen to fail on each.
+
 Slack
 -----
 
@@ -118,6 +144,6 @@ shift  fast_1p32V_m40C  +23.192       +23.641       +0.094       +0.087
 =====  ===============  ============  ============  ===========  ===========
 
 Not done here: the coupling capacitances were not compared one by one,
-the resistor networks were compared only as sums, not by their delay at
-the pins, and the clock nets' higher capacitance in the views was not
-traced.
+and the resistor networks were compared only as sums, not by their delay at
+the pins. What the wide clock nets' parasitics at the default width do to
+the clock arrivals that sign-off reads was not measured.

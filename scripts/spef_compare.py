@@ -48,33 +48,38 @@ def percentile(values, fraction):
     return values[min(len(values) - 1, int(len(values) * fraction))]
 
 
-parser = argparse.ArgumentParser(description="Compare two SPEF files net by net.")
-parser.add_argument("views")
-parser.add_argument("reference")
-parser.add_argument("--worst", type=int, default=5)
-args = parser.parse_args()
+def main():
+    parser = argparse.ArgumentParser(description="Compare two SPEF files net by net.")
+    parser.add_argument("views")
+    parser.add_argument("reference")
+    parser.add_argument("--worst", type=int, default=5)
+    args = parser.parse_args()
 
-views = read_spef(args.views)
-reference = read_spef(args.reference)
-common = sorted(set(views) & set(reference))
-if not common:
-    sys.exit("no net in both files")
-only_views = sorted(set(views) - set(reference))
-only_reference = sorted(set(reference) - set(views))
-print(f"nets: {len(views)} in {args.views}, {len(reference)} in {args.reference}, {len(common)} in both")
-print(f"only in the first: {len(only_views)} {' '.join(only_views[:4])}")
-print(f"only in the second: {len(only_reference)} {' '.join(only_reference[:4])}")
+    views = read_spef(args.views)
+    reference = read_spef(args.reference)
+    common = sorted(set(views) & set(reference))
+    if not common:
+        sys.exit("no net in both files")
+    only_views = sorted(set(views) - set(reference))
+    only_reference = sorted(set(reference) - set(views))
+    print(f"nets: {len(views)} in {args.views}, {len(reference)} in {args.reference}, {len(common)} in both")
+    print(f"only in the first: {len(only_views)} {' '.join(only_views[:4])}")
+    print(f"only in the second: {len(only_reference)} {' '.join(only_reference[:4])}")
 
-# Total capacitance in pF, and the sum of each net's resistors in ohm
-for index, label in ((0, "capacitance"), (1, "resistance")):
-    first = sum(views[name][index] for name in common)
-    second = sum(reference[name][index] for name in common)
-    ratios = sorted(views[name][index] / reference[name][index]
-                    for name in common if reference[name][index] > 0)
-    print(f"{label}: {first:.4f} against {second:.4f}, ratio {first / second:.4f}")
-    print(f"  net ratio: min {ratios[0]:.3f}, 1% {percentile(ratios, 0.01):.3f}, "
-          f"10% {percentile(ratios, 0.1):.3f}, median {percentile(ratios, 0.5):.3f}, "
-          f"90% {percentile(ratios, 0.9):.3f}, 99% {percentile(ratios, 0.99):.3f}, max {ratios[-1]:.3f}")
-    worst = sorted(common, key=lambda name: abs(views[name][index] - reference[name][index]), reverse=True)
-    for name in worst[:args.worst]:
-        print(f"  {name}: {views[name][index]:.4f} against {reference[name][index]:.4f}")
+    # Total capacitance in pF, and the sum of each net's resistors in ohm
+    for index, label in ((0, "capacitance"), (1, "resistance")):
+        first = sum(views[name][index] for name in common)
+        second = sum(reference[name][index] for name in common)
+        ratios = sorted(views[name][index] / reference[name][index]
+                        for name in common if reference[name][index] > 0)
+        print(f"{label}: {first:.4f} against {second:.4f}, ratio {first / second:.4f}")
+        print(f"  net ratio: min {ratios[0]:.3f}, 1% {percentile(ratios, 0.01):.3f}, "
+              f"10% {percentile(ratios, 0.1):.3f}, median {percentile(ratios, 0.5):.3f}, "
+              f"90% {percentile(ratios, 0.9):.3f}, 99% {percentile(ratios, 0.99):.3f}, max {ratios[-1]:.3f}")
+        worst = sorted(common, key=lambda name: abs(views[name][index] - reference[name][index]), reverse=True)
+        for name in worst[:args.worst]:
+            print(f"  {name}: {views[name][index]:.4f} against {reference[name][index]:.4f}")
+
+
+if __name__ == "__main__":
+    main()
