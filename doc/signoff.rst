@@ -29,7 +29,8 @@ Command                    What it does
 ``make ndr-resistance``    each SPEF's net resistance against the final
                            DEF's wires and vias, by non-default rule
 ``make ndr-width``         the wide clock nets extracted once more at the
-                           default width, against the views and sign-off
+                           default width, against the views and sign-off,
+                           and core_clk insertion and skew on each
 ``make eco-hold``          hold before and after each ECO step, timed as
                            the step times it
 =========================  ==================================================

@@ -102,21 +102,35 @@ ndr-resistance: $(VIEWS_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP
 	done
 
 # The wide clock nets extracted once more with their rule taken off, so
-# at the default width, against the views and the sign-off extraction at
-# the typical corner (runs/spef_compare.rst).
+# at the default width, against the views and the sign-off extraction, and
+# the core_clk arrivals on each extraction (runs/spef_compare.rst).
 NDR_WIDTH_DIR := $(BUILD)/ndr_width
 NDR_WIDTH_RULE := clock_structure
-NDR_WIDTH_CORNER := typ_1p20V_25C
+NDR_WIDTH_VIEWS := slow_1p08V_125C typ_1p20V_25C
 
 .PHONY: ndr-width
 
-ndr-width: $(VIEWS_DEF) $(VIEWS_DIR)/$(TOP)_$(NDR_WIDTH_CORNER).spef $(FLOW_SETUP) flow/extraction.tcl
+ndr-width: $(VIEWS_DEF) $(foreach view,$(NDR_WIDTH_VIEWS),$(VIEWS_DIR)/$(TOP)_$(view).spef) $(FLOW_SETUP) \
+  flow/extraction.tcl scripts/extract_def.tcl scripts/ndr_capacitance.py scripts/clock_check.tcl
 	rm -rf $(NDR_WIDTH_DIR)
 	@mkdir -p $(NDR_WIDTH_DIR)
 	python3 scripts/ndr_capacitance.py strip $(VIEWS_DEF) $(NDR_WIDTH_RULE) $(NDR_WIDTH_DIR)/default_width.def
-	CORNERS=typ BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) EXTRACT_DEF=$(NDR_WIDTH_DIR)/default_width.def \
-	  EXTRACT_SPEF=$(NDR_WIDTH_DIR)/default_width.spef $(LAYOUT_TOOL) -exit scripts/extract_def.tcl \
-	  > $(NDR_WIDTH_DIR)/extract.log 2>&1 || { tail -20 $(NDR_WIDTH_DIR)/extract.log; exit 1; }
-	python3 scripts/ndr_capacitance.py compare $(VIEWS_DEF) $(NDR_WIDTH_RULE) \
-	  views=$(VIEWS_DIR)/$(TOP)_$(NDR_WIDTH_CORNER).spef default_width=$(NDR_WIDTH_DIR)/default_width.spef \
-	  signoff=$(BUILD)/signoff/$(TOP)/parasitics/$(NDR_WIDTH_CORNER).spef
+	@for view in $(NDR_WIDTH_VIEWS); do \
+	  corner=$${view%%_*}; \
+	  echo "$$view"; \
+	  CORNERS=$$corner BUILD_DIR=$(BUILD) NUM_THREADS=$(THREADS) EXTRACT_DEF=$(NDR_WIDTH_DIR)/default_width.def \
+	    EXTRACT_SPEF=$(NDR_WIDTH_DIR)/default_width_$$view.spef $(LAYOUT_TOOL) -exit scripts/extract_def.tcl \
+	    > $(NDR_WIDTH_DIR)/extract_$$corner.log 2>&1 || { tail -20 $(NDR_WIDTH_DIR)/extract_$$corner.log; exit 1; }; \
+	  python3 scripts/ndr_capacitance.py compare $(VIEWS_DEF) $(NDR_WIDTH_RULE) \
+	    views=$(VIEWS_DIR)/$(TOP)_$$view.spef default_width=$(NDR_WIDTH_DIR)/default_width_$$view.spef \
+	    signoff=$(BUILD)/signoff/$(TOP)/parasitics/$$view.spef || exit 1; \
+	  for extraction in views default_width; do \
+	    spef=$(VIEWS_DIR)/$(TOP)_$$view.spef; \
+	    [ $$extraction = views ] || spef=$(NDR_WIDTH_DIR)/default_width_$$view.spef; \
+	    log=$(NDR_WIDTH_DIR)/clock_$${extraction}_$$corner.log; \
+	    BUILD_DIR=$(BUILD) CORNERS=$$corner CLOCK_DB=$(ECO_DB) SPEF=$$spef \
+	      $(LAYOUT_TOOL) -exit scripts/clock_check.tcl > $$log 2>&1 || { tail -20 $$log; exit 1; }; \
+	    echo "  core_clk on $$extraction:"; \
+	    grep -E '^clock check [a-z]+: (insertion|skew)' $$log | sed 's/^/    /' | grep . || exit 1; \
+	  done; \
+	done

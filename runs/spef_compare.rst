@@ -92,10 +92,9 @@ DEF draws at twice the default width (tapers at the pins aside), the views
 give half that factor, as the drawn width gives, and the sign-off
 extraction gives the plain nets' factor, as the default width gives. The
 views' resistance of these nets thus follows the drawn wires, and
-sign-off times them with the wire resistance of wires half as wide. What
-that does to the clock arrivals that sign-off reads was not measured. The
-nets of the
-CTS_NDR_0 rule are drawn at the default width on Metal1 to Metal5 and
+sign-off times them with the wire resistance of wires half as wide. The
+next section measures what that does to the core_clk arrivals. The nets of
+the CTS_NDR_0 rule are drawn at the default width on Metal1 to Metal5 and
 agree.
 
 Capacitance of the wide clock nets
@@ -104,24 +103,45 @@ Capacitance of the wide clock nets
 ``make ndr-width`` (``scripts/ndr_capacitance.py``,
 ``scripts/extract_def.tcl``) writes the final DEF once more with the
 clock_structure rule taken off its 166 nets, so that the DEF reader gives
-their wires the default width, extracts that layout at the typical corner
-as the views are extracted, and sums the rule's nets in each SPEF. It ran
-on a copy of sign-off 9's build folder, whose views it rebuilt
-byte for byte::
+their wires the default width. It extracts that layout at the slow and
+typical corners as the views are extracted, sums the rule's nets in each
+SPEF, and runs the core_clk insertion and skew check
+(``scripts/clock_check.tcl``) on the views' SPEF and on the new one. It
+ran on a copy of sign-off 9's build folder, whose views it rebuilt byte
+for byte. Slow corner::
 
-    166 nets taken off the rule clock_structure
     166 nets of the rule clock_structure, totals against signoff
-      views: 2.8726 pF (1.187), 24389.7 ohm (0.810)
-      default_width: 2.4081 pF (0.995), 29931.8 ohm (0.995)
-      signoff: 2.4200 pF (1.000), 30094.5 ohm (1.000)
+      views: 3.2173 pF (1.187), 24389.7 ohm (0.810)
+      default_width: 2.6971 pF (0.995), 29931.8 ohm (0.995)
+      signoff: 2.7104 pF (1.000), 30094.5 ohm (1.000)
+      core_clk on views:
+        clock check slow: insertion 2.893 ns from the pad cell's input to u_core.u_fft.u_bank0.rdata[7]$_DFF_P_/CLK, 5.277 ns from the port
+        clock check slow: skew 0.406 ns, 0.963 ns early to late with derates
+      core_clk on default_width:
+        clock check slow: insertion 2.865 ns from the pad cell's input to u_core.u_tables.u_map.rdata[11]$_DFF_P_/CLK, 5.249 ns from the port
+        clock check slow: skew 0.390 ns, 0.949 ns early to late with derates
 
 At the default width our extraction gives these nets the capacitance and
-resistance of the sign-off extraction within 0.5%, the same agreement as
-for all nets of 20 fF and up. The views' 19% more capacitance and 19%
-less resistance on the wide clock nets thus both come from the drawn width
-of twice the default, which the views follow and the sign-off extraction
-does not. The script fails on a rule with no net, on a SPEF without a net
-of the rule and on a SPEF with no net. It was seen to fail on each.
+resistance of the sign-off extraction within 0.5% at both corners, the
+same agreement as for all nets of 20 fF and up. The views' 19% more
+capacitance and 19% less resistance on the wide clock nets thus both come
+from the drawn width of twice the default, which the views follow and the
+sign-off extraction does not.
+
+=================  ===================  ===================  =============  =============
+Corner             Insertion, views     Insertion, default   Skew, views    Skew, default
+=================  ===================  ===================  =============  =============
+slow_1p08V_125C    2.893 ns             2.865 ns             0.406 ns       0.390 ns
+typ_1p20V_25C      1.823 ns             1.846 ns             0.243 ns       0.272 ns
+=================  ===================  ===================  =============  =============
+
+Taken at the default width, the wide nets move the core_clk insertion by
+28 ps down at the slow corner and 23 ps up at the typical one, and the
+skew by 16 ps down and 29 ps up. The narrower wire has more resistance and
+less capacitance, and the two weigh differently against the drivers at
+each corner. Both extractions stay far inside the 3.5 ns and 0.6 ns
+limits. The script fails on a rule with no net, on a SPEF without a net
+of the rule and on a SPEF with no net, and it was seen to fail on each.
 
 Slack
 -----
@@ -145,5 +165,5 @@ shift  fast_1p32V_m40C  +23.192       +23.641       +0.094       +0.087
 
 Not done here: the coupling capacitances were not compared one by one,
 and the resistor networks were compared only as sums, not by their delay at
-the pins. What the wide clock nets' parasitics at the default width do to
-the clock arrivals that sign-off reads was not measured.
+the pins. The fast corner's arrivals at the default width were not
+measured, and the sign-off command's own clock arrivals were not read.
