@@ -33,6 +33,9 @@ Command                    What it does
                            and core_clk insertion and skew on each
 ``make eco-hold``          hold before and after each ECO step, timed as
                            the step times it
+``make cts-hold``          the clock tree stage's hold cells by clock, and
+                           echo_div hold without its cells, a corner a
+                           session
 =========================  ==================================================
 
 ``make signoff`` fails unless the command's verdict is SIGNOFF PASS or

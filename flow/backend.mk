@@ -106,6 +106,25 @@ eco-hold: $(ECO_DEF)
 	done; \
 	cat $(ECO_HOLD_DIR)/report.txt
 
+# The clock tree stage's hold cells by the clock that they serve, and the
+# divided clock's hold without its cells, one corner a session and then
+# with the stage's two corners (runs/eco_hold.rst).
+CTS_HOLD_DIR := $(BUILD)/cts_hold
+CTS_HOLD_SESSIONS := fast typ slow slow+fast
+
+.PHONY: cts-hold
+
+cts-hold: $(CTS_DEF)
+	@mkdir -p $(CTS_HOLD_DIR)
+	@rm -f $(CTS_HOLD_DIR)/report.txt
+	@for session in $(CTS_HOLD_SESSIONS); do \
+	  BUILD_DIR=$(BUILD) CORNERS="$$(echo $$session | tr + ' ')" $(LAYOUT_TOOL) -exit scripts/cts_hold_cells.tcl \
+	    > $(CTS_HOLD_DIR)/$$session.log 2>&1 || { tail -10 $(CTS_HOLD_DIR)/$$session.log; exit 1; }; \
+	  grep -E '^cts hold: ' $(CTS_HOLD_DIR)/$$session.log | tee -a $(CTS_HOLD_DIR)/report.txt \
+	    | grep -q 'without them' || { tail -10 $(CTS_HOLD_DIR)/$$session.log; exit 1; }; \
+	done; \
+	cat $(CTS_HOLD_DIR)/report.txt
+
 # CLOCK CHECK
 # Insertion and skew of core_clk on the final database, with the hand-off
 # SPEF of each corner, one session a corner.

@@ -38,6 +38,8 @@ sign-off 9, tree margin    sign-off with GDS   0.000      0.000      +0.087   0 
 SPEF views, net by net     hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           spef_compare.rst
 routing alone, sign-off 9  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           signoff_ninth.rst
 ECO hold cells             ECO steps           n/a        n/a        +0.067   n/a       n/a    780 hold cells              eco_hold.rst
+wide clock nets, width     hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           spef_compare.rst
+clock tree hold cells      clock tree          n/a        n/a        +0.064   n/a       n/a    422 hold cells              eco_hold.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -109,4 +111,9 @@ the routing check alone once more on sign-off 9's layout, with the same
 version 1.6d, and failed on the same 54 port shapes. The ECO hold row
 timed each ECO step's input and output on sign-off 9's build as the step
 times them; its hold column is the fast corner's worst after the ECO, with
-the step's memory clock pin uncertainty.
+the step's memory clock pin uncertainty. The width row extracted the
+wide clock nets once more at the default width and ran the core_clk check
+on both extractions. The clock tree hold row sorted that stage's hold
+cells by clock and timed the echo_div registers without theirs, one
+corner a session; its hold column is their worst at the fast corner with
+the cells, on placement estimates.

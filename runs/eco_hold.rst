@@ -59,11 +59,53 @@ Reading
   judged them by the worst end alone, scan_lockup_11/D, which they could
   not reach. They widen the memory inputs' hold margin instead.
 
+Hold cells of the clock tree stage
+----------------------------------
+
+The clock tree stage repairs hold in one session with the slow and fast
+corners loaded. With several corners in one session, a divided clock can
+get the slow corner's latency up to its divider at the fast corner too,
+and the repair then mends hold misses that one corner at a time does not
+show. ``make cts-hold`` (``scripts/cts_hold_cells.tcl``) sorts the
+stage's 422 hold cells by the clock of the registers that they feed, and
+times the divided clock's registers, echo_div in func mode, with and
+without their cells on the stage's placement estimates. It runs one
+session for each corner and one with the stage's two. It ran on a copy of
+sign-off 9's build folder. From ``build/cts_hold/report.txt``, with the
+clock counts of the later sessions, equal to the first, left out::
+
+    cts hold: 422 hold cells, corners fast
+    cts hold:   core_clk              403
+    cts hold:   ring_clk                4
+    cts hold:   echo_div               14
+    cts hold:   adc_clk                 1
+    cts hold: echo_div, 14 cells before 14 ends, worst hold 0.064 ns with them
+    cts hold: echo_div, worst hold -0.005 ns without them
+    cts hold: 422 hold cells, corners typ
+    cts hold: echo_div, 14 cells before 14 ends, worst hold 0.106 ns with them
+    cts hold: echo_div, worst hold 0.007 ns without them
+    cts hold: 422 hold cells, corners slow
+    cts hold: echo_div, 14 cells before 14 ends, worst hold 0.164 ns with them
+    cts hold: echo_div, worst hold 0.019 ns without them
+    cts hold: 422 hold cells, corners slow fast
+    cts hold: echo_div, 14 cells before 14 ends, worst hold 0.064 ns with them
+    cts hold: echo_div, worst hold -0.005 ns without them
+
+Only 14 of the 422 cells serve the divided clock. Without them the fast
+corner alone misses hold by 5 ps at those registers, and the typical and
+slow corners fall under the stage's 0.05 ns margin, so the 14 cells
+together mend a miss that one corner at a time shows. They were not judged
+one by one. The two-corner session
+reads the fast corner's hold there as the fast-only session does, within
+a picosecond, so the trap did not bite in this stage. The other 408 cells
+serve undivided clocks. The script fails when the stage's database is
+missing, and it was seen to.
+
 Not done
 --------
 
 The ECO was not run with that padding turned off, so the cells, area and
 power it would save, and the hold that sign-off would then read at the
-memory inputs, are not known. The 422 hold cells of the clock tree stage
-were not timed in this way. The layout stays as it is: sign-off 8 and 9
-pass every hold check with it.
+memory inputs, are not known. The clock tree stage's 408 hold cells on
+undivided clocks were not judged one by one against the margin. The
+layout stays as it is: sign-off 8 and 9 pass every hold check with it.
