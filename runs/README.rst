@@ -40,6 +40,8 @@ routing alone, sign-off 9  routing check       n/a        n/a        n/a      n/
 ECO hold cells             ECO steps           n/a        n/a        +0.067   n/a       n/a    780 hold cells              eco_hold.rst
 wide clock nets, width     hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           spef_compare.rst
 clock tree hold cells      clock tree          n/a        n/a        +0.064   n/a       n/a    422 hold cells              eco_hold.rst
+routing alone, s-o 9, 3rd  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           signoff_tenth.rst
+sign-off 10, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_tenth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -117,3 +119,9 @@ on both extractions. The clock tree hold row sorted that stage's hold
 cells by clock and timed the echo_div registers without theirs, one
 corner a session; its hold column is their worst at the fast corner with
 the cells, on placement estimates.
+The third routing-alone row on sign-off 9's layout ran once more with
+version 1.6d before sign-off 10 and failed on the same 54 port shapes.
+Sign-off 10 is the whole ``make signoff`` on a clean checkout of commit
+4d408d7, which changes no build input of the chip since sign-off 9. It
+rebuilt the same layout byte for byte and ended SIGNOFF OPEN on the same
+row, with every figure equal to sign-off 9's and every own check passed.
