@@ -42,6 +42,7 @@ wide clock nets, width     hand-off views      n/a        n/a        n/a      n/
 clock tree hold cells      clock tree          n/a        n/a        +0.064   n/a       n/a    422 hold cells              eco_hold.rst
 routing alone, s-o 9, 3rd  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           signoff_tenth.rst
 sign-off 10, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_tenth.rst
+routing alone, s-o 10      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          signoff_tenth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -125,3 +126,7 @@ Sign-off 10 is the whole ``make signoff`` on a clean checkout of commit
 4d408d7, which changes no build input of the chip since sign-off 9. It
 rebuilt the same layout byte for byte and ended SIGNOFF OPEN on the same
 row, with every figure equal to sign-off 9's and every own check passed.
+The routing-alone row after it ran the routing check alone on sign-off
+10's layout with version 1.6d, after the command's notes asked once more
+for each ``tool:`` row to be tried again, and failed on the same 54 port
+shapes.

@@ -109,3 +109,15 @@ cts-hold``) and its probes shared the machine, four threads each, one of
 them a rebuild up to the clock tree stage in a scratch folder. Nothing
 else ran beside the sign-off command. Its drc check took
 5,350 s, against 6,037 s in sign-off 9 and 5,426 s in sign-off 8.
+
+Routing check alone, after the run
+----------------------------------
+
+After this run, with the same version 1.6d, the routing check ran alone
+on sign-off 10's layout (``signoff run signoff/epu_chip.toml --only
+routing --out build/signoff-routing-s15``, 82 s, in the clean checkout's
+build folder) and failed on the same 54 port shapes::
+
+    OPEN  routing      4 of 5 items passed, 82 s
+            fail top_layer: 54 nets above Metal5: adc_clk on TopMetal2 at 105.000 524.000 um, adc_data[0] on TopMetal2 at 105.000 646.000 um, adc_data[10] on TopMetal2 at 105.000 2110.000 um, ... and 49 more [open: tool: ...]
+    figures: wire_length_um=2.5089e+06
