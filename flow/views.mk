@@ -106,7 +106,7 @@ ndr-resistance: $(VIEWS_DEF) $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(TOP
 # the core_clk arrivals on each extraction (runs/spef_compare.rst).
 NDR_WIDTH_DIR := $(BUILD)/ndr_width
 NDR_WIDTH_RULE := clock_structure
-NDR_WIDTH_VIEWS := slow_1p08V_125C typ_1p20V_25C
+NDR_WIDTH_VIEWS := $(VIEW_CORNERS)
 
 .PHONY: ndr-width
 

@@ -43,6 +43,7 @@ clock tree hold cells      clock tree          n/a        n/a        +0.064   n/
 routing alone, s-o 9, 3rd  routing check       n/a        n/a        n/a      n/a       n/a    sign-off 9 layout           signoff_tenth.rst
 sign-off 10, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_tenth.rst
 routing alone, s-o 10      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          signoff_tenth.rst
+wide clock nets, fast      hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          spef_compare.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -130,3 +131,6 @@ The routing-alone row after it ran the routing check alone on sign-off
 10's layout with version 1.6d, after the command's notes asked once more
 for each ``tool:`` row to be tried again, and failed on the same 54 port
 shapes.
+The fast row ran ``make ndr-width`` at all three corners on a copy of
+sign-off 10's build, the fast corner for the first time; the views came
+out byte for byte equal to sign-off 10's.

@@ -103,9 +103,9 @@ Capacitance of the wide clock nets
 ``make ndr-width`` (``scripts/ndr_capacitance.py``,
 ``scripts/extract_def.tcl``) writes the final DEF once more with the
 clock_structure rule taken off its 166 nets, so that the DEF reader gives
-their wires the default width. It extracts that layout at the slow and
-typical corners as the views are extracted, sums the rule's nets in each
-SPEF, and runs the core_clk insertion and skew check
+their wires the default width. It extracts that layout at the slow,
+typical and fast corners as the views are extracted, sums the rule's nets
+in each SPEF, and runs the core_clk insertion and skew check
 (``scripts/clock_check.tcl``) on the views' SPEF and on the new one. It
 ran on a copy of sign-off 9's build folder, whose views it rebuilt byte
 for byte. Slow corner::
@@ -121,8 +121,25 @@ for byte. Slow corner::
         clock check slow: insertion 2.865 ns from the pad cell's input to u_core.u_tables.u_map.rdata[11]$_DFF_P_/CLK, 5.249 ns from the port
         clock check slow: skew 0.390 ns, 0.949 ns early to late with derates
 
+The first run took the slow and typical corners. The fast corner was
+added afterwards, and ``make ndr-width`` ran again, at all three corners,
+on a copy of sign-off 10's build folder: its views came out byte for byte
+equal to sign-off 10's, and its slow and typical lines equal the first
+run's. Fast corner::
+
+    166 nets of the rule clock_structure, totals against signoff
+      views: 2.5279 pF (1.187), 24389.7 ohm (0.810)
+      default_width: 2.1191 pF (0.995), 29931.8 ohm (0.995)
+      signoff: 2.1296 pF (1.000), 30094.5 ohm (1.000)
+      core_clk on views:
+        clock check fast: insertion 1.242 ns from the pad cell's input to u_core.u_stream.half[3]$_DFFE_PN0P_/CLK, 2.041 ns from the port
+        clock check fast: skew 0.175 ns, 0.397 ns early to late with derates
+      core_clk on default_width:
+        clock check fast: insertion 1.285 ns from the pad cell's input to u_core.u_stream.half[3]$_DFFE_PN0P_/CLK, 2.083 ns from the port
+        clock check fast: skew 0.217 ns, 0.442 ns early to late with derates
+
 At the default width our extraction gives these nets the capacitance and
-resistance of the sign-off extraction within 0.5% at both corners, the
+resistance of the sign-off extraction within 0.5% at each corner, the
 same agreement as for all nets of 20 fF and up. The views' 19% more
 capacitance and 19% less resistance on the wide clock nets thus both come
 from the drawn width of twice the default, which the views follow and the
@@ -133,14 +150,18 @@ Corner             Insertion, views     Insertion, default   Skew, views    Skew
 =================  ===================  ===================  =============  =============
 slow_1p08V_125C    2.893 ns             2.865 ns             0.406 ns       0.390 ns
 typ_1p20V_25C      1.823 ns             1.846 ns             0.243 ns       0.272 ns
+fast_1p32V_m40C    1.242 ns             1.285 ns             0.175 ns       0.217 ns
 =================  ===================  ===================  =============  =============
 
 Taken at the default width, the wide nets move the core_clk insertion by
-28 ps down at the slow corner and 23 ps up at the typical one, and the
-skew by 16 ps down and 29 ps up. The narrower wire has more resistance and
-less capacitance, and the two weigh differently against the drivers at
-each corner. Both extractions stay far inside the 3.5 ns and 0.6 ns
-limits. The script fails on a rule with no net, on a SPEF without a net
+28 ps down at the slow corner, 23 ps up at the typical one and 43 ps up
+at the fast one, and the skew by 16 ps down, 29 ps up and 42 ps up. The
+narrower wire has more resistance and less capacitance, and the two weigh
+differently against the drivers at each corner. At the fast corner the
+views thus read 42 ps less core_clk skew than the width that the sign-off
+extraction takes, and the sign-off slack check times that extraction.
+Both extractions stay far inside the 3.5 ns and 0.6 ns limits.
+The script fails on a rule with no net, on a SPEF without a net
 of the rule and on a SPEF with no net, and it was seen to fail on each.
 
 Slack
@@ -165,5 +186,4 @@ shift  fast_1p32V_m40C  +23.192       +23.641       +0.094       +0.087
 
 Not done here: the coupling capacitances were not compared one by one,
 and the resistor networks were compared only as sums, not by their delay at
-the pins. The fast corner's arrivals at the default width were not
-measured, and the sign-off command's own clock arrivals were not read.
+the pins, and the sign-off command's own clock arrivals were not read.
