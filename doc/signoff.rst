@@ -36,6 +36,9 @@ Command                    What it does
 ``make cts-hold``          the clock tree stage's hold cells by clock, and
                            echo_div hold without its cells, a corner a
                            session
+``make hold-cell-need``    each of those cells judged alone on the final
+                           layout with the SPEF views, at every corner and
+                           mode
 =========================  ==================================================
 
 ``make signoff`` fails unless the command's verdict is SIGNOFF PASS or

@@ -125,6 +125,34 @@ cts-hold: $(CTS_DEF)
 	done; \
 	cat $(CTS_HOLD_DIR)/report.txt
 
+# Each of those hold cells judged alone on the final layout: the worst hold
+# path through it, with and without the cell and with and without every
+# hold cell of that path, both modes at each corner on that corner's SPEF
+# view, one corner a session (runs/eco_hold.rst).
+HOLD_NEED_DIR := $(BUILD)/hold_cell_need
+HOLD_NEED_VIEWS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+HOLD_NEED_MARGIN := 0.05
+
+.PHONY: hold-cell-need
+
+hold-cell-need: $(ECO_DEF) $(CTS_DEF) $(foreach view,$(HOLD_NEED_VIEWS),$(BUILD)/views/$(TOP)_$(view).spef) \
+  scripts/hold_cell_need.tcl scripts/hold_cell_need.py
+	rm -rf $(HOLD_NEED_DIR)
+	@mkdir -p $(HOLD_NEED_DIR)
+	@for view in $(HOLD_NEED_VIEWS); do \
+	  corner=$${view%%_*}; \
+	  BUILD_DIR=$(BUILD) CORNERS=$$corner NUM_THREADS=$(THREADS) HOLD_DB=$(ECO_DB) \
+	    HOLD_SPEF=$(BUILD)/views/$(TOP)_$$view.spef CTS_DEF=$(CTS_DEF) HOLD_TABLE=$(HOLD_NEED_DIR)/$$corner.txt \
+	    $(LAYOUT_TOOL) -exit scripts/hold_cell_need.tcl > $(HOLD_NEED_DIR)/$$corner.log 2>&1 \
+	    || { tail -10 $(HOLD_NEED_DIR)/$$corner.log; exit 1; }; \
+	  grep -E '^hold cell need: ' $(HOLD_NEED_DIR)/$$corner.log | grep -q . \
+	    || { tail -10 $(HOLD_NEED_DIR)/$$corner.log; exit 1; }; \
+	done
+	python3 scripts/hold_cell_need.py $(HOLD_NEED_MARGIN) \
+	  $(foreach view,$(HOLD_NEED_VIEWS),$(HOLD_NEED_DIR)/$(firstword $(subst _, ,$(view))).txt) \
+	  > $(HOLD_NEED_DIR)/summary.txt
+	@grep -h -E '^hold cell need: ' $(HOLD_NEED_DIR)/*.log $(HOLD_NEED_DIR)/summary.txt | tee $(HOLD_NEED_DIR)/report.txt
+
 # CLOCK CHECK
 # Insertion and skew of core_clk on the final database, with the hand-off
 # SPEF of each corner, one session a corner.

@@ -44,6 +44,7 @@ routing alone, s-o 9, 3rd  routing check       n/a        n/a        n/a      n/
 sign-off 10, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_tenth.rst
 routing alone, s-o 10      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          signoff_tenth.rst
 wide clock nets, fast      hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          spef_compare.rst
+hold cells one by one      final layout        n/a        n/a        n/a      n/a       n/a    422 hold cells              eco_hold.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -134,3 +135,7 @@ shapes.
 The fast row ran ``make ndr-width`` at all three corners on a copy of
 sign-off 10's build, the fast corner for the first time; the views came
 out byte for byte equal to sign-off 10's.
+The one-by-one row judged each of the clock tree stage's 422 hold cells
+on sign-off 10's final layout with the SPEF views, at every corner and
+mode: without every hold cell of its path, 339 paths would miss hold and
+26 keep more than 0.05 ns.

@@ -94,18 +94,95 @@ clock counts of the later sessions, equal to the first, left out::
 Only 14 of the 422 cells serve the divided clock. Without them the fast
 corner alone misses hold by 5 ps at those registers, and the typical and
 slow corners fall under the stage's 0.05 ns margin, so the 14 cells
-together mend a miss that one corner at a time shows. They were not judged
-one by one. The two-corner session
+together mend a miss that one corner at a time shows; the next section
+judges them one by one on the final layout. The two-corner session
 reads the fast corner's hold there as the fast-only session does, within
 a picosecond, so the trap did not bite in this stage. The other 408 cells
 serve undivided clocks. The script fails when the stage's database is
 missing, and it was seen to.
+
+Each clock tree hold cell on the final layout
+---------------------------------------------
+
+``make hold-cell-need`` (``scripts/hold_cell_need.tcl`` and
+``scripts/hold_cell_need.py``) judges each of the clock tree stage's 422
+hold cells alone, on the final database with the SPEF view of each
+corner, both modes, one corner a session, and the constraints' own
+uncertainty. For each cell and scene it takes the worst hold path through
+the cell's output, the cell's delay on that path, and the slack less that
+delay, which is to first order the path's slack without the cell. Paths
+often run through several hold cells, of this stage and of the ECO, so it
+also takes the slack less the delays of every hold cell on the path. Each
+cell counts at its worst scene. It ran on a copy of sign-off 10's build
+folder. From ``build/hold_cell_need/report.txt``::
+
+    hold cell need: 422 cells over 6 scenes: fast shift_fast shift_slow shift_typ slow typ
+    hold cell need: without the cell alone, at memory inputs, worst scene: under 0 ns 188, 0 to 0.05 ns 36, over 0.05 ns 177
+    hold cell need: without the cell alone, elsewhere, worst scene: under 0 ns 7, 0 to 0.05 ns 7, over 0.05 ns 7
+    hold cell need: without every hold cell of the path, at memory inputs, worst scene: under 0 ns 328, 0 to 0.05 ns 48, over 0.05 ns 25
+    hold cell need: without every hold cell of the path, elsewhere, worst scene: under 0 ns 11, 0 to 0.05 ns 9, over 0.05 ns 1
+    hold cell need: scene of the least slack without the cell: fast 320, shift_fast 2, shift_slow 3, slow 97
+    hold cell need: worst setup slack through the cells 5.709 ns
+
+The per-scene lines before these, for the fast corner in func mode::
+
+    hold cell need: fast       421 cells, 1 without a hold path in the mode, without each: under 0 ns 195, 0 to 0.05 ns 43, over 0.05 ns 183; at memory inputs 188, 36, 177; worst -0.128 ns
+    hold cell need: fast       the same paths without any hold cell: under 0 ns 339, 0 to 0.05 ns 57, over 0.05 ns 25
+
+By the clock of the path's end in func mode, from the per-cell tables
+(``build/hold_cell_need/CORNER.txt``), each cell at its worst scene:
+
+=========  =====  ==========================  ==========================
+Clock      Cells  Without it alone            Without every hold cell
+                  (< 0 / 0 to 0.05 / > 0.05)  (< 0 / 0 to 0.05 / > 0.05)
+=========  =====  ==========================  ==========================
+core_clk   403    190 / 36 / 177              330 / 48 / 25
+echo_div   14     5 / 7 / 2                   5 / 9 / 0
+ring_clk   4      0 / 0 / 4                   4 / 0 / 0
+adc_clk    1      0 / 0 / 1                   0 / 0 / 1
+=========  =====  ==========================  ==========================
+
+The adc_clk cell, hold10331, lies before the first stage of a FIFO
+pointer synchronizer and has a hold path in shift mode alone, where its
+end is on core_clk.
+
+Reading
+~~~~~~~
+
+- 401 of the 422 cells stand before memory inputs. At the fast corner in
+  func mode, 136 paths carry one hold cell, 153 two, 101 three, 23 four
+  and 8 five.
+- Taken alone, 184 cells look surplus by more than 0.05 ns, but most sit
+  in series with other hold cells on the same path. Without every hold
+  cell of its path, 339 paths miss hold and 57 fall inside the stage's
+  0.05 ns margin; 26 keep more than 0.05 ns, and 6 of them, all before
+  memory inputs, more than 0.10 ns, the stage's margin there with the
+  memories' extra 0.05 ns. At most those 26 cells were made surplus by
+  the final layout's wires; every other cell is needed, to first order,
+  at some corner and mode.
+- For 100 cells the least slack without them is at the slow corner, not
+  the fast. The memories' write hold times grow more from the fast
+  corner to the slow than the paths' delays do: in the kit's Liberty of
+  the 1024x64 memory, A_DIN's hold at small slews is 0.41 ns fast and
+  1.05 ns slow.
+- The worst setup slack through any of the cells is +5.709 ns (slow, func),
+  so they cost no setup.
+- The figures are first order: the cell's input load and wire are not
+  taken off its driver, and only the worst path through each cell counts.
+  They rest on the views' SPEF, whose wide clock nets read 42 ps less
+  core_clk skew at the fast corner than the default width that the
+  sign-off extraction takes (``runs/spef_compare.rst``).
+- The scripts fail when a file is missing, when more than one corner is
+  loaded, when the clock tree DEF names no hold cell, when none of its
+  cells is in the database (seen on the placement database), and when a
+  table row cannot be parsed; each was seen to fail.
 
 Not done
 --------
 
 The ECO was not run with that padding turned off, so the cells, area and
 power it would save, and the hold that sign-off would then read at the
-memory inputs, are not known. The clock tree stage's 408 hold cells on
-undivided clocks were not judged one by one against the margin. The
-layout stays as it is: sign-off 8 and 9 pass every hold check with it.
+memory inputs, are not known. The clock tree stage's hold cells were
+judged one by one to first order only, and none was taken out to time
+the layout without it. The layout stays as it is: sign-offs 8 to 10 pass
+every hold check with it.
