@@ -1,16 +1,4 @@
-"""Sum up the tables of scripts/hold_cell_need.tcl over corners and modes.
-
-Each table row is one clock tree hold cell in one scene: the worst hold
-path through it, its slack, the cell's delay on it, the slack less that
-delay, the hold cells on the path, the slack less all their delays, the
-worst setup slack through the cell, whether the path ends at a memory
-input, and the path's end. A cell's need is
-taken at its worst scene: the least slack without it alone, and without
-every hold cell of its path.
-
-Usage: hold_cell_need.py MARGIN TABLE...
-"""
-
+#!/usr/bin/env python3
 import sys
 
 COLUMNS = ["cell", "scene", "clock", "slack", "delay", "without", "cells",
@@ -42,6 +30,7 @@ def read_table(path):
     return rows
 
 
+# Under 0, inside the margin, over it
 def band(value, margin):
     if value < 0:
         return 0
@@ -50,7 +39,7 @@ def band(value, margin):
 
 def main(argv):
     if len(argv) < 3:
-        raise SystemExit(__doc__)
+        raise SystemExit("usage: hold_cell_need.py MARGIN TABLE...")
     margin = float(argv[1])
     worst = {}
     scenes = set()

@@ -1,12 +1,8 @@
 source [file join [file dirname [info script]] .. flow setup.tcl]
 
-# Each hold cell of the clock tree stage, judged alone on the final layout:
-# the worst hold path through the cell, its slack, the cell's delay on that
-# path, and their difference, which is to first order the slack of that
-# path without the cell (its input pin load and its wire left out). Both
-# modes at one corner, with the constraints' own uncertainty, on the SPEF
-# of that corner. The cells are those that the clock tree stage's DEF
-# names hold*; the ECO stage's cells stay in place and are not judged.
+# Each clock tree hold cell on its worst hold path, with and without it.
+# The slack less the cell's delay stands for the path without the cell, to
+# first order, since its input load and wire stay on the driver.
 foreach name {HOLD_DB HOLD_SPEF CTS_DEF HOLD_TABLE} {
   if {![info exists ::env($name)]} {
     error "$name is not set"
@@ -21,11 +17,9 @@ set corner [lindex $timing_corners 0]
 if {[llength $timing_corners] != 1} {
   error "one corner a session, not $timing_corners"
 }
-# Bands of the slack without the cell, in ns: under the first the path
-# misses hold, under the second it is inside the clock tree stage's repair
-# margin.
-set stage_margin 0.05
+set stage_margin 0.05 ;# the clock tree stage's hold margin
 
+# CLOCK TREE HOLD CELLS
 set cts_cells {}
 set def [open $::env(CTS_DEF)]
 while {[gets $def line] >= 0} {
@@ -38,6 +32,7 @@ if {[llength $cts_cells] == 0} {
   error "$::env(CTS_DEF) names no hold cell"
 }
 
+# TIMING
 read_db $::env(HOLD_DB)
 set block [ord::get_db_block]
 set ::clock_tree_built 1
@@ -57,8 +52,7 @@ if {[llength $scenes] != 2} {
   error "expected a scene a mode, found [llength $scenes]"
 }
 
-# The cell's delay on a path: the arrival at its output less that at its
-# input, from the path's own points.
+# CELL DELAY ON A PATH
 proc cell_delay {path cell} {
   set in ""
   set out ""
@@ -76,8 +70,7 @@ proc cell_delay {path cell} {
   return [expr {$out - $in}]
 }
 
-# The hold cells on a path, of either stage, the judged one included, and
-# the sum of their delays on it.
+# HOLD CELLS ON A PATH
 proc hold_cells_on {path} {
   set count 0
   set total 0.0
@@ -97,6 +90,7 @@ proc hold_cells_on {path} {
   return [list $count $total]
 }
 
+# EACH CELL IN EACH SCENE
 set table [open $::env(HOLD_TABLE) w]
 puts $table [format "%-10s %-10s %-9s %9s %9s %9s %5s %9s %9s %6s  %s" cell scene clock slack delay without cells no_cells setup memory endpoint]
 set missing 0
