@@ -45,6 +45,7 @@ sign-off 10, as it stands  sign-off with GDS   0.000      0.000      +0.087   0 
 routing alone, s-o 10      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          signoff_tenth.rst
 wide clock nets, fast      hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          spef_compare.rst
 hold cells one by one      final layout        n/a        n/a        n/a      n/a       n/a    422 hold cells              eco_hold.rst
+ECO without padding        ECO and GDS         0.000      0.000      +0.065   n/a       n/a    440 hold cells              eco_hold.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -139,3 +140,7 @@ The one-by-one row judged each of the clock tree stage's 422 hold cells
 on sign-off 10's final layout with the SPEF views, at every corner and
 mode: without every hold cell of its path, 339 paths would miss hold and
 26 keep more than 0.05 ns.
+The padding row ran the ECO once in a scratch build with its hold repair
+keeping nothing in hand at ends that meet the margin, and the command's
+slack and electrical checks on that layout. Both passed, with sign-off's
+hold at +0.065 ns against +0.087 ns; the padded ECO stays.

@@ -177,12 +177,62 @@ Reading
   cells is in the database (seen on the placement database), and when a
   table row cannot be parsed; each was seen to fail.
 
+The ECO without its padding
+---------------------------
+
+In a scratch copy of sign-off 10's build folder, ``flow/eco.tcl`` was
+run once with the hold repair told to keep nothing in hand at ends that
+already meet the margin, and the GDS stage after it. The scratch edit was
+not committed, and the build folder was put back afterwards. The ECO then
+changed nothing at the slow and typical corners and, at the fast corner,
+added 17 hold buffers and the delay cell before scan_lockup_11/D and
+resized 10 cells. From ``build/eco/changes_fast.txt``::
+
+    before   fast         setup   -0.000  hold    0.031 ns
+    before   shift_fast   setup   23.191  hold    0.001 ns
+    cells added 18, resized 10, removed 0
+    after    fast         setup   -0.000  hold    0.067 ns
+    after    shift_fast   setup   23.192  hold    0.055 ns
+
+The sign-off command's slack and electrical checks ran on that layout
+alone (``signoff run signoff/epu_chip.toml --only slack,electrical
+--out build/signoff-slack-nopad``, 29 s) and passed::
+
+    PASS  electrical   19 of 19 items passed, 28 s
+    PASS  slack        42 of 42 items passed, 28 s
+    figures: period_ns=10 setup_slack_ns=0 hold_slack_ns=0.065307
+
+The worst hold slack of each mode and corner, from the command's hold
+reports, against sign-off 10, in ns:
+
+=====  ===============  ====================  =====================
+Mode   Corner           Sign-off 10 (padded)  ECO without padding
+=====  ===============  ====================  =====================
+func   fast_1p32V_m40C  +0.107                +0.066
+func   typ_1p20V_25C    +0.194                +0.154
+func   slow_1p08V_125C  +0.334                +0.299
+shift  fast_1p32V_m40C  +0.087                +0.065
+shift  typ_1p20V_25C    +0.205                +0.141
+shift  slow_1p08V_125C  +0.310                +0.217
+=====  ===============  ====================  =====================
+
+Setup was the same in both. Without the padding the final database has
+440 hold cells in place of 780 and 3,287,337 um2 of design area in place
+of 3,290,494 um2 (the layout tool's area report, macros included). The
+worst hold end at the fast corner in func mode becomes
+u_core.u_seq.stream_start's scan data input, on echo_div to core_clk, at
++0.066 ns, followed by a memory input of u_acc3 at +0.073 ns.
+
+We keep the padded ECO. It costs 3,157 um2, 0.1% of the design area, and
+buys 22 to 41 ps of hold at the fast corner, where the memories' fast
+view is characterized at -55 C against the cells' -40 C. Taking it out
+would also change the layout that sign-offs 8 to 10 ran on.
+
 Not done
 --------
 
-The ECO was not run with that padding turned off, so the cells, area and
-power it would save, and the hold that sign-off would then read at the
-memory inputs, are not known. The clock tree stage's hold cells were
-judged one by one to first order only, and none was taken out to time
-the layout without it. The layout stays as it is: sign-offs 8 to 10 pass
-every hold check with it.
+The power that the 340 padding cells draw was not measured, and the
+layout without them had no whole sign-off run. The clock tree stage's
+hold cells were judged one by one to first order only, and none was taken
+out to time the layout without it. The layout stays as it is: sign-offs
+8 to 10 pass every hold check with it.
