@@ -46,6 +46,7 @@ routing alone, s-o 10      routing check       n/a        n/a        n/a      n/
 wide clock nets, fast      hand-off views      n/a        n/a        n/a      n/a       n/a    sign-off 10 layout          spef_compare.rst
 hold cells one by one      final layout        n/a        n/a        n/a      n/a       n/a    422 hold cells              eco_hold.rst
 ECO without padding        ECO and GDS         0.000      0.000      +0.065   n/a       n/a    440 hold cells              eco_hold.rst
+sign-off 11, views.mk      sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_eleventh.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -144,3 +145,8 @@ The padding row ran the ECO once in a scratch build with its hold repair
 keeping nothing in hand at ends that meet the margin, and the command's
 slack and electrical checks on that layout. Both passed, with sign-off's
 hold at +0.065 ns against +0.087 ns; the padded ECO stays.
+Sign-off 11 is the whole ``make signoff`` on a clean checkout of commit
+ce8bb6c, whose ``flow/views.mk`` lets ``make ndr-width`` take the fast
+corner and so makes the views be written again. It rebuilt the same
+layout and views byte for byte and ended SIGNOFF OPEN on the same row,
+with every figure equal to sign-off 10's and every own check passed.

@@ -226,7 +226,7 @@ u_core.u_seq.stream_start's scan data input, on echo_div to core_clk, at
 We keep the padded ECO. It costs 3,157 um2, 0.1% of the design area, and
 buys 22 to 41 ps of hold at the fast corner, where the memories' fast
 view is characterized at -55 C against the cells' -40 C. Taking it out
-would also change the layout that sign-offs 8 to 10 ran on.
+would also change the layout that sign-offs 8 to 11 ran on.
 
 Not done
 --------
@@ -235,4 +235,4 @@ The power that the 340 padding cells draw was not measured, and the
 layout without them had no whole sign-off run. The clock tree stage's
 hold cells were judged one by one to first order only, and none was taken
 out to time the layout without it. The layout stays as it is: sign-offs
-8 to 10 pass every hold check with it.
+8 to 11 pass every hold check with it.
