@@ -107,6 +107,12 @@ of the link's own net that crosses the link is kept as a finger of its
 own, with a 6 um gap on each side, and a piece under 5 um wide is left
 out, so the widths differ from pad to pad.
 
+The grid generator checks the grid before the links are drawn, so the
+power grid stage's log warns that the rings, with the memories' supply
+pins, are cut off from the rest of VDD and VSS. Once the links are in,
+the stage runs ``check_power_grid`` on each net, which finds every shape
+connected, and the sign-off command's grid check passes.
+
 Each link feeds its ring at one point on TopMetal2, the landing of its
 middle finger, and the static drop analysis takes these twelve points as
 its sources (``[power.sources]`` in ``signoff/epu_chip.toml``). The
