@@ -47,6 +47,7 @@ wide clock nets, fast      hand-off views      n/a        n/a        n/a      n/
 hold cells one by one      final layout        n/a        n/a        n/a      n/a       n/a    422 hold cells              eco_hold.rst
 ECO without padding        ECO and GDS         0.000      0.000      +0.065   n/a       n/a    440 hold cells              eco_hold.rst
 sign-off 11, views.mk      sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_eleventh.rst
+routing alone, s-o 11      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 11 layout          signoff_eleventh.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
