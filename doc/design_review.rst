@@ -12,8 +12,9 @@ open, and every check named below passed in it. The same layout's first
 run, sign-off 7 (``runs/signoff_seventh.rst``), and release 1.1's layout
 in sign-off 6 (``runs/signoff_sixth.rst``) passed them too, as did
 sign-off 9 on commit 1b53ffc (``runs/signoff_ninth.rst``), sign-off 10
-on commit 4d408d7 (``runs/signoff_tenth.rst``) and sign-off 11 on commit
-ce8bb6c (``runs/signoff_eleventh.rst``), which rebuilt sign-off 8's
+on commit 4d408d7 (``runs/signoff_tenth.rst``), sign-off 11 on commit
+ce8bb6c (``runs/signoff_eleventh.rst``) and sign-off 12 on commit a7794b2
+(``runs/signoff_twelfth.rst``), which rebuilt sign-off 8's
 layout byte for byte. Sign-off 8's bench check
 ran every bench run named below on the RTL, and its gatesim check ran them
 again on the synthesized and final netlists.

@@ -48,6 +48,7 @@ hold cells one by one      final layout        n/a        n/a        n/a      n/
 ECO without padding        ECO and GDS         0.000      0.000      +0.065   n/a       n/a    440 hold cells              eco_hold.rst
 sign-off 11, views.mk      sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_eleventh.rst
 routing alone, s-o 11      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 11 layout          signoff_eleventh.rst
+sign-off 12, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_twelfth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -151,3 +152,6 @@ ce8bb6c, whose ``flow/views.mk`` lets ``make ndr-width`` take the fast
 corner and so makes the views be written again. It rebuilt the same
 layout and views byte for byte and ended SIGNOFF OPEN on the same row,
 with every figure equal to sign-off 10's and every own check passed.
+Sign-off 12 is the same on a clean checkout of commit a7794b2, with every
+build file as it stands after the hold cell study, and gave the same
+layout, log and own checks as sign-off 11.
