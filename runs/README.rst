@@ -49,6 +49,7 @@ ECO without padding        ECO and GDS         0.000      0.000      +0.065   n/
 sign-off 11, views.mk      sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_eleventh.rst
 routing alone, s-o 11      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 11 layout          signoff_eleventh.rst
 sign-off 12, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_twelfth.rst
+routing alone, s-o 12      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 12 layout          signoff_twelfth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -155,3 +156,6 @@ with every figure equal to sign-off 10's and every own check passed.
 Sign-off 12 is the same on a clean checkout of commit a7794b2, with every
 build file as it stands after the hold cell study, and gave the same
 layout, log and own checks as sign-off 11.
+The routing-alone row after it ran the routing check alone on sign-off
+12's layout with version 1.6d, after the command's notes asked again for
+each ``tool:`` row to be tried, and failed on the same 54 port shapes.

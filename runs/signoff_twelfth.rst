@@ -93,3 +93,21 @@ layout files. Its drc check took 5,273 s, against 6,744 s in sign-off 11
 and 5,350 s in sign-off 10. The bench's runs took 22.5 s together (the
 report's rtl_simulation_s), against 24.6 s in sign-off 11, and the bench
 check gave no note on their length.
+
+Routing check alone, after the run
+----------------------------------
+
+Later, with the command still at version 1.6d and its notes
+asking once more for each ``tool:`` row to be tried again, the routing
+check ran alone on this run's layout (``signoff run signoff/epu_chip.toml
+--only routing --out build/signoff-routing-s18``, 80 s, in the clean
+checkout's build folder, with nothing else running) and failed on the
+same 54 port shapes::
+
+    OPEN  routing      4 of 5 items passed, 80 s
+            fail top_layer: 54 nets above Metal5: adc_clk on TopMetal2 at 105.000 524.000 um, adc_data[0] on TopMetal2 at 105.000 646.000 um, adc_data[10] on TopMetal2 at 105.000 2110.000 um, ... and 49 more [open: tool: ...]
+    figures: wire_length_um=2.5089e+06
+
+The command's help on the routing check still gives ``[routing]  #
+optional; ports count too``. The row stays a ``tool:`` row, with
+``scripts/signal_layers.py`` standing in.
