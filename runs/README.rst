@@ -20,7 +20,7 @@ sign-off 2                 sign-off with GDS   0.000      0.000      +0.008   0 
 route, back-end fixes      detailed route      0.000      0.000      +0.008   0         0      3,290,028 um2 (54%)         backend_fixes.rst
 GDS, seal ring and fill    GDS                 n/a        n/a        n/a      n/a       0      3,259 um die, sealed        gds_first.rst
 timing report, views       hand-off views      -5.365     -2564.270  -0.015   n/a       n/a    n/a                         timing_views.rst
-bond pads, first ECO        ECO and GDS         0.000      0.000      +0.076   0         0      617,920 um2 cells           closure.rst
+bond pads, first ECO       ECO and GDS         0.000      0.000      +0.076   0         0      617,920 um2 cells           closure.rst
 ECO, scaled extraction     ECO and GDS         0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   closure.rst
 timing report, scaled      hand-off views      0.000      0.000      +0.065   n/a       n/a    n/a                         closure.rst
 sign-off 3, record fails   sign-off with GDS   0.000      0.000      +0.076   0         0      619,003 um2 cells (53.9%)   signoff_third.rst
@@ -50,6 +50,7 @@ sign-off 11, views.mk      sign-off with GDS   0.000      0.000      +0.087   0 
 routing alone, s-o 11      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 11 layout          signoff_eleventh.rst
 sign-off 12, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_twelfth.rst
 routing alone, s-o 12      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 12 layout          signoff_twelfth.rst
+routing again, s-o 12      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 12 layout          signoff_twelfth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -159,3 +160,6 @@ layout, log and own checks as sign-off 11.
 The routing-alone row after it ran the routing check alone on sign-off
 12's layout with version 1.6d, after the command's notes asked again for
 each ``tool:`` row to be tried, and failed on the same 54 port shapes.
+The routing-again row on sign-off 12's layout ran once more with
+version 1.6d, when the notes still asked for each ``tool:`` row to be
+tried again, and failed on the same 54 port shapes.

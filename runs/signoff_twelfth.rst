@@ -111,3 +111,13 @@ same 54 port shapes::
 The command's help on the routing check still gives ``[routing]  #
 optional; ports count too``. The row stays a ``tool:`` row, with
 ``scripts/signal_layers.py`` standing in.
+
+The same check ran alone once more on this layout, with the command still
+at version 1.6d, its installed files unchanged since before this run, and
+its notes unchanged (``--out build/signoff-routing-s19``, 80 s, nothing
+else running). It failed on the same 54 port shapes, with the same first
+five named::
+
+    OPEN  routing      4 of 5 items passed, 80 s
+            fail top_layer: 54 nets above Metal5: adc_clk on TopMetal2 at 105.000 524.000 um, adc_data[0] on TopMetal2 at 105.000 646.000 um, adc_data[10] on TopMetal2 at 105.000 2110.000 um, ... and 49 more [open: tool: ...]
+    figures: wire_length_um=2.5089e+06
