@@ -253,3 +253,16 @@ Open
 - Placement's own design repair still runs with the noise cures on.
 - DRC, LVS, power and IR drop were not run on this layout, and no GDS was
   made. The equivalence check was not run on the routed netlist.
+
+Later finding
+-------------
+
+The hold margin of 0.1 ns over the SDC at the echo_div clock pins, named
+above, never took effect. The clock tree stage gathered those pins while
+the shift mode was current, where echo_div is not defined, so the
+margin's list was empty; sign-off 8's stage log shows the warning
+(``signoff_ninth.rst``). The note above that the echo_div margin was
+checked against sign-off therefore does not stand; only the margin at the
+memories' clock pins took effect. Commit 1b53ffc removed the echo_div
+margin and its list, and the ECO stage repairs hold at those registers.
+The record above is left as it was written.
