@@ -23,7 +23,9 @@ module ring_port (
   logic        read_want;
   logic        read_cont;    // the previous word of this frame was taken
   logic        ack_sync;
+  logic        armed;        // ring_sel has been sampled low since rst_n
 
+  logic sel;
   logic pending;
   logic header_end;
   logic word_end;
@@ -39,16 +41,29 @@ module ring_port (
     .q(ack_sync)
   );
 
+  // FRAME GATE
+  // A frame counts only once ring_sel has been sampled low after rst_n, so a
+  // frame under way when the port leaves reset is ignored whole.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      armed <= 1'b0;
+    end else if (!ring_sel) begin
+      armed <= 1'b1;
+    end
+  end
+
+  assign sel = ring_sel && armed;
+
   // CYCLE DECODE
   assign pending = req_toggle ^ ack_sync;
-  assign header_end = ring_sel && !header_done && count == 5'd7;
-  assign word_end = ring_sel && header_done && frame_write && count == 5'd7;
-  assign read_load = ring_sel && header_done && !frame_write && count == 5'd15;
+  assign header_end = sel && !header_done && count == 5'd7;
+  assign word_end = sel && header_done && frame_write && count == 5'd7;
+  assign read_load = sel && header_done && !frame_write && count == 5'd15;
   // Read data is taken only behind the synchronised acknowledgement, so the
   // held word is never sampled while it may change. At the specified clocks
   // the answer is back two cycles before this point; a late one reads as 0.
   assign read_take = read_load && !pending;
-  assign read_next = ring_sel && header_done && !frame_write && count == 5'd16;
+  assign read_next = sel && header_done && !frame_write && count == 5'd16;
   assign issue_read = read_want && !pending;
 
   // FRAME AND SHIFT REGISTER
@@ -62,7 +77,7 @@ module ring_port (
       sending <= 1'b0;
       ring_out <= 1'b0;
     end else begin
-      if (ring_sel) begin
+      if (sel) begin
         count <= count + 5'd1;
       end else begin
         count <= '0;
@@ -72,7 +87,7 @@ module ring_port (
         header_done <= 1'b1;
         frame_write <= shift[6];
         frame_addr <= {shift[5:0], ring_in};
-      end else if (!ring_sel) begin
+      end else if (!sel) begin
         header_done <= 1'b0;
       end
 
@@ -80,12 +95,12 @@ module ring_port (
         shift <= {ack_rdata[30:0], ring_in};
       end else if (read_load) begin
         shift <= {31'd0, ring_in};
-      end else if (ring_sel) begin
+      end else if (sel) begin
         shift <= {shift[30:0], ring_in};
       end
 
-      sending <= ring_sel && (sending || read_load);
-      ring_out <= ring_sel && (read_load ? read_take && ack_rdata[31] : sending && shift[31]);
+      sending <= sel && (sending || read_load);
+      ring_out <= sel && (read_load ? read_take && ack_rdata[31] : sending && shift[31]);
     end
   end
 

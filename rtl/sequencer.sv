@@ -268,7 +268,7 @@ module sequencer (
       res_level <= '0;
       res_phase <= '0;
       res_cycles <= '0;
-    end else if (state == TRACK && track_done) begin
+    end else if (state == TRACK && track_done && !clear) begin
       res_echo <= found;
       res_seeded <= seeded;
       res_exponent <= fft_exponent;
