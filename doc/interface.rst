@@ -106,7 +106,11 @@ for a read, bits 6:0 are the register address.
   between frames.
 
 ring_out is low outside read data. While rst_n is low, ring_out is low and
-no frame is taken.
+no frame is taken. After rst_n rises, a frame is taken if its cycle 0 is at
+or after the fourth rising ring_clk edge, or the fifth on silicon, where the
+port's reset synchroniser may take one more cycle. A frame that begins
+earlier, or is under way when rst_n rises, is ignored whole, and ring_out
+stays low in it.
 
 Register map
 ~~~~~~~~~~~~
