@@ -92,9 +92,12 @@ extract ${corner}_before
 figures before
 
 # TARGETS
-# The memories' inputs keep 0.05 ns more hold in hand than the others,
-# because sign-off reads their hold that much tighter than this session.
-set setup_margin 0.0
+# Setup repair aims 0.05 ns past the limit, because it times the wires of
+# the cells it adds from estimates, and once they were routed one core_clk
+# path came out 0.02 ns worse. The memories' inputs keep 0.05 ns more hold
+# in hand than the others, because sign-off reads their hold that much
+# tighter than this session.
+set setup_margin 0.05
 set hold_margin 0.02
 set macro_hold_extra 0.05
 set macro_clock_pins {}
