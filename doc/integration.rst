@@ -169,8 +169,9 @@ Changing the setup
 
 Setup writes take effect from the next measurement that starts after them,
 so they can be written at any time. Table writes are taken only while no pass
-runs: clear ENABLE, wait until STATUS.PASS_BUSY is clear, load, and set
-ENABLE again.
+runs. To load a table, write CTRL with ENABLE clear and CAP_RST set (the
+other bits unchanged), write it again with CAP_RST clear, wait until
+STATUS.PASS_BUSY is clear, load, and set ENABLE again.
 
 Faults
 ------

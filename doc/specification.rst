@@ -273,8 +273,11 @@ Hazards and their rules
   pass when the measurement completes. A setup write during a pass therefore
   takes effect from the next measurement that starts after it.
 - A table write (WIN, TWID or MAP) or table read while a pass runs is
-  dropped, and ``STATUS.TABLE_BUSY`` is set. The host loads tables with
-  ``CTRL.ENABLE`` clear and no pass running (``STATUS.PASS_BUSY`` clear).
+  dropped, and ``STATUS.TABLE_BUSY`` is set. Clearing ``CTRL.ENABLE`` does
+  not stop a chirp under way, which can still complete its measurement and
+  start a pass. The host therefore writes CTRL with ENABLE clear and
+  ``CTRL.CAP_RST`` set, clears CAP_RST in a second write, waits until
+  ``STATUS.PASS_BUSY`` is clear, and only then loads a table.
 - CURVE is written by the split step while the echo stream and the ring may
   read it. The pass write has priority, then the stream, then the ring. A
   ring read of a word that the pass is rewriting returns the old or the new
