@@ -161,8 +161,9 @@ Table contents
 - TWID holds C[m] and S[m] for m = 0 to 1023 as the specification gives
   them. They are fixed by the FFT and do not depend on the gauge.
 - MAP holds the false-echo map in curve units, two bins a word. A map is
-  recorded by reading CURVE of an empty tank, with the same window and any
-  chirp count, because the curve is of the average.
+  recorded by reading CURVE of an empty tank, with the same window and the
+  same chirp count as the measurements that use it, because the weak bins
+  of the curve depend on N.
 
 Changing the setup
 ------------------

@@ -176,8 +176,16 @@ the average is then::
     L = clamp(Lraw + 512 E - 512 (W - 22) - LOGN[N], 0, 65535)
     LOGN[N] = round(512 log2 N)
 
-so a scene measured with any N gives the same curve within the rounding of
-the log step. The mapped curve is M = max(0, L - MAP[k]) when ``CTRL.MAP_EN``
+The rounding of Load and the FFT adds a floor that does not scale with N.
+At W = 20 and N = 1 the bias of rounding toward minus infinity raises it to
+about L = 6,800 in bin 0, where the bias of the Load shift alone sums to
+about -2,048 in X[0].re before the block shifts (L = 6,659), and to about
+6,000 in the other bins. A bin 4,900 units (58 dB) above the floor moves by
+less than one unit, so a scene measured with any N gives the same curve
+within the rounding of the log step and LOGN in the bins above L = 11,700.
+Weaker bins depend on N.
+
+The mapped curve is M = max(0, L - MAP[k]) when ``CTRL.MAP_EN``
 is set, else M = L. MAP word j holds the bins 2j (bits 15:0) and 2j + 1
 (bits 31:16), and CURVE word j holds M[2j] and M[2j+1] the same way.
 
