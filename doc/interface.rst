@@ -15,7 +15,9 @@ rst_n                     in    south     chip reset, active low, asynchronous
 test_mode                 in    south     1 selects scan test; 0 in the application
 scan_en                   in    south     scan shift enable
 scan_in[3:0]              in    south     scan chain inputs
-scan_out[3:0]             out   south     scan chain outputs
+scan_out[3:0]             out   south     scan chain outputs (0 in the RTL). Outside test
+                                          mode, the second stage of a reset synchroniser
+                                          after stitching (integration notes)
 adc_clk                   in    west      ADC sample clock, 20 MHz
 adc_data[15:0]            in    west      ADC sample, two's complement, on adc_clk
 chirp_trig                in    north     chirp start, on adc_clk
