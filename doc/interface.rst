@@ -18,10 +18,13 @@ scan_in[3:0]              in    south     scan chain inputs
 scan_out[3:0]             out   south     scan chain outputs (0 in the RTL). Outside test
                                           mode, the second stage of a reset synchroniser
                                           after stitching (integration notes)
-adc_clk                   in    west      ADC sample clock, 20 MHz
+adc_clk                   in    west      ADC sample clock, 20 MHz. It may stop between
+                                          chirps once it has given one rising edge after
+                                          the edge that takes sample 4095
 adc_data[15:0]            in    west      ADC sample, two's complement, on adc_clk
 chirp_trig                in    north     chirp start, on adc_clk
-ring_clk                  in    north     register ring clock, 25 MHz
+ring_clk                  in    north     register ring clock, 25 MHz. It may stop between
+                                          frames, after the two cycles with ring_sel low
 ring_sel                  in    north     ring frame select, on ring_clk
 ring_in                   in    north     ring command and write data, on ring_clk
 ring_out                  out   north     ring read data, on ring_clk
