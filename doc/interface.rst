@@ -132,8 +132,8 @@ Addr    Name         Acc    Contents
 0x06    BETA         RW     [15:0] rate gain, 1/65536; reset 0
 0x07    STATUS       R/W1C  status bits, below
 0x08    TABLE_ADDR   RW     [11:10] table (0 WIN, 1 TWID, 2 MAP, 3 CURVE), [9:0] word
-0x09    TABLE_DATA   RW     the table word at TABLE_ADDR; each access increments
-                            TABLE_ADDR[9:0], wrapping within the table
+0x09    TABLE_DATA   RW     the table word at TABLE_ADDR; each access, a dropped one
+                            too, increments TABLE_ADDR[9:0], wrapping within the table
 0x10    RES_INFO     R      [15:0] measurement number, [16] ECHO, [17] SEEDED,
                             [28:24] block exponent E
 0x11    RES_DIST     R      D, distance
