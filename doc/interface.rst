@@ -106,6 +106,9 @@ for a read, bits 6:0 are the register address.
   first) of word w is driven after the rising edge of cycle 15 + 32w +
   (31 - j) and is sampled by the host at the next rising edge. Each word is
   one read of the address; a burst of TABLE_DATA reads consecutive words.
+  A read takes effect once ring_sel is high at cycle 7, even if the frame
+  ends before its data. In a TABLE_DATA read, TABLE_ADDR moves past word w
+  once ring_sel is high at cycle 16 + 32w.
 - A frame ends when ring_sel is sampled low. A write word that is not
   complete is discarded. ring_sel must stay low for at least 2 cycles
   between frames.
