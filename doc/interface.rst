@@ -102,6 +102,9 @@ for a read, bits 6:0 are the register address.
 - Write: data word w takes cycles 8 + 32w to 39 + 32w. Each complete word is
   one write to the address. A burst of several words writes the same
   address each time, which with TABLE_DATA loads consecutive table words.
+  A word takes effect in a register at the fourth rising core_clk edge after
+  the ring_clk edge of its last bit, and in its table at the sixth, each one
+  edge later on silicon, where the synchroniser may take one more cycle.
 - Read: cycles 8 to 15 are a turnaround with ring_out low. Bit j (31 is
   first) of word w is driven after the rising edge of cycle 15 + 32w +
   (31 - j) and is sampled by the host at the next rising edge. Each word is
@@ -176,9 +179,18 @@ Bit  Name          Kind    Set by
 3    TABLE_BUSY    sticky  a table access dropped during a pass, or a write to
                            CURVE
 4    RESET_DROP    sticky  a table access dropped during PROC_RST
-8    PASS_BUSY     live    a pass is running
-9    MEAS_BUSY     live    a measurement is being accumulated
+8    PASS_BUSY     live    a pass is running, from the core_clk edge at which
+                           MEAS_BUSY clears at a measurement's end to the edge
+                           after the result record, a cycle before irq rises
+9    MEAS_BUSY     live    a measurement is being accumulated, from 10 core_clk
+                           cycles after the adc_clk edge that takes its first
+                           sample (14 after a measurement back to back) to 14
+                           after the edge that takes its last sample
 ===  ============  ======  ===================================================
+
+The cycles from an adc_clk edge hold at the nominal clocks, and on silicon
+the synchroniser of the sample FIFO may add one. PROC_RST clears both bits
+and CAP_RST clears MEAS_BUSY at the core_clk edge after CTRL takes it.
 
 irq is ``IRQ_EN and RESULT_READY``. fault is the OR of TRIG_EARLY,
 FIFO_OVF, TABLE_BUSY and RESET_DROP.
@@ -214,10 +226,11 @@ When STREAM_EN is set, each result record is followed by the echo curve on
 echo_data: 2,048 words M[0] to M[2047] in order, one on each cycle of
 echo_clk, with echo_valid high for exactly those 2,048 cycles. echo_data
 and echo_valid change 5 ns after each rising edge of echo_clk, and the host
-captures them on the rising edge. echo_clk runs continuously once rst_n
-has been released; it is held low while the chip is in reset. A stream
-that is still running when the next one would start is not interrupted; the
-next record then has no stream.
+captures them on the rising edge. echo_valid first rises 7 or 8 core_clk
+cycles after the result record, 5 or 6 after irq. echo_clk runs
+continuously once rst_n has been released; it is held low while the chip
+is in reset. A stream that is still running when the next one would start
+is not interrupted; the next record then has no stream.
 
 Requests that meet
 ------------------

@@ -38,7 +38,7 @@ Split and log  spectrum_post     split step, log magnitude, map, CURVE write    
 Select         echo_select       threshold, first or largest echo,               about 20
                                  interpolation
 Track          phase_tracker     CORDIC phase, phase step, alpha-beta update     about 30
-Report         sequencer, regs   result record, irq, echo stream start           a few
+Report         sequencer, regs   result record, irq, echo stream start           record 1, irq 3
 =============  ================  ==============================================  ===============
 
 The pass takes about 16,700 cycles against the limit of 20,000, so every chirp
