@@ -229,8 +229,9 @@ and echo_valid change 5 ns after each rising edge of echo_clk, and the host
 captures them on the rising edge. echo_valid first rises 7 or 8 core_clk
 cycles after the result record, 5 or 6 after irq. echo_clk runs
 continuously once rst_n has been released; it is held low while the chip
-is in reset. A stream that is still running when the next one would start
-is not interrupted; the next record then has no stream.
+is in reset. STREAM_EN is read at each record, and clearing it does not stop
+a stream that has begun. A stream that is still running when the next one
+would start is not interrupted; the next record then has no stream.
 
 Requests that meet
 ------------------
