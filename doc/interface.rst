@@ -177,8 +177,8 @@ Bit  Name          Kind    Set by
 1    TRIG_EARLY    sticky  a chirp_trig during a chirp
 2    FIFO_OVF      sticky  a sample lost at a full FIFO
 3    TABLE_BUSY    sticky  a table access dropped during a pass, or a write to
-                           CURVE
-4    RESET_DROP    sticky  a table access dropped during PROC_RST
+                           CURVE, outside PROC_RST
+4    RESET_DROP    sticky  a table access dropped during PROC_RST, CURVE included
 8    PASS_BUSY     live    a pass is running, from the core_clk edge at which
                            MEAS_BUSY clears at a measurement's end to the edge
                            after the result record, a cycle before irq rises
@@ -215,9 +215,10 @@ Table access
 A table is loaded by writing TABLE_ADDR and then a burst of words to
 TABLE_DATA. WIN, TWID and MAP take writes only while no pass runs; a write
 or read of them during a pass is dropped and sets TABLE_BUSY, and a read then
-returns 0. CURVE can be read at any time; a write to it is dropped and sets
-TABLE_BUSY. During PROC_RST every table access is dropped, a read returns 0,
-and RESET_DROP is set.
+returns 0. CURVE can be read at any time outside PROC_RST; a write to it is
+dropped and sets TABLE_BUSY. During PROC_RST every table access, CURVE
+included, is dropped, a read returns 0, and RESET_DROP is set but not
+TABLE_BUSY.
 
 Echo stream
 -----------
@@ -248,5 +249,6 @@ FIFO full                         sample lost, FIFO_OVF set
 setup write during a pass         used from the next measurement that starts after it
 new record during a read-out      the read buffer keeps the old record until RES_INFO
                                   is read again
-table access during PROC_RST      dropped, RESET_DROP set
+table access during PROC_RST      dropped, CURVE included, RESET_DROP set and
+                                  TABLE_BUSY not
 ================================  ========================================================
