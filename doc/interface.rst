@@ -242,6 +242,8 @@ Case                              Outcome
 ================================  ========================================================
 table write during a pass         dropped, TABLE_BUSY set
 CURVE read during its rewrite     old or new word; the order is free
+PROC_RST during the split step    CURVE keeps the words rewritten so far and the old
+                                  words after them
 CURVE read during the stream      both are served; the stream has priority over the ring
 Load against the next chirp       the accumulator waits for Load's first read
 chirp_trig during a chirp         dropped, TRIG_EARLY set, the chirp goes on
