@@ -327,10 +327,11 @@ module epu_chip_tb;
     ring_write(ADDR_TABLE_ADDR, {20'd0, table_id, 10'(word)});
   endtask
 
-  // The frame queued here starts at the third ring_clk edge after the call,
-  // the first one that the port takes after its two-flop reset release.
+  // The frame queued here starts at the fourth ring_clk edge after the call.
+  // Called as rst_n rises, that is the first edge at which the port takes a
+  // frame, since it must see ring_sel low once after its reset release.
   task automatic wait_first_ring_cycle();
-    @(posedge ring_clk);
+    repeat (2) @(posedge ring_clk);
     #(ring_period / 4.0);
   endtask
 
