@@ -1612,6 +1612,114 @@ module epu_chip_tb;
     expect_reg(ADDR_THRESHOLD, '1, '0, "THRESHOLD after rst_n");
   endtask
 
+  // FRAMES ACROSS THE RING PORT RELEASE
+  // The port's logic first acts at the third rising ring_clk edge after rst_n
+  // rises. The frames below hold a THRESHOLD write that starts at that edge,
+  // which a port counting frame cycles from its first edge would execute.
+  localparam int PORT_FIRST_EDGE = 3;
+  localparam int FIRST_FRAME_EDGE = 4;
+
+  // Two words whose bits from the given cycle on read as a THRESHOLD write.
+  // Bit 7 of the header stays set, so the host sends a write frame.
+  function automatic logic [71:0] write_from_cycle(input int cycle, input logic [31:0] value);
+    logic [71:0] bits;
+
+    bits = {1'b1, ADDR_THRESHOLD, value, value} >> cycle;
+    bits[71] = 1'b1;
+    return bits;
+  endfunction
+
+  task automatic send_write_bits(input logic [71:0] bits);
+    u_ring.words[0] = bits[63:32];
+    u_ring.words[1] = bits[31:0];
+    u_ring.frame(1'b1, bits[70:64], 2, -1);
+  endtask
+
+  task automatic expect_reset_registers(input logic [31:0] threshold, input string what);
+    expect_reg(ADDR_ID, '1, CHIP_ID, what);
+    for (int address = 1; address <= 'h16; address++) begin
+      if (address == ADDR_THRESHOLD) begin
+        expect_reg(ADDR_THRESHOLD, '1, threshold, what);
+      end else if (address <= ADDR_TABLE_ADDR || address >= ADDR_RES_INFO) begin
+        expect_reg(7'(address), '1, '0, what);
+      end
+    end
+  endtask
+
+  // rst_n rises just before the given cycle of a frame begun in reset
+  task automatic release_in_frame(input int cycle);
+    string what;
+
+    what = $sformatf("frame released before its cycle %0d", cycle);
+    assert_reset();
+    #(195.0);
+    fork
+      send_write_bits(write_from_cycle(cycle + PORT_FIRST_EDGE - 1, 32'h0000_C0DE));
+      begin
+        @(posedge ring_sel);
+        wait_until(u_ring.edge_time + (cycle + 0.25) * ring_period);
+        release_reset();
+      end
+    join
+    expect_reset_registers('0, what);
+  endtask
+
+  // A frame whose cycle 0 is the given rising ring_clk edge after rst_n rises
+  task automatic frame_at_edge(input int edge_number, input logic [71:0] bits,
+                               input logic [31:0] threshold, input string what);
+    realtime last_low_edge;
+    realtime first_cycle;
+
+    note(what);
+    assert_reset();
+    #(195.0);
+    @(posedge ring_clk);
+    last_low_edge = $realtime + ring_period;
+    fork
+      begin
+        wait_until(last_low_edge + (edge_number - 1.5) * ring_period);
+        send_write_bits(bits);
+      end
+      begin
+        wait_until(last_low_edge + 0.25 * ring_period);
+        release_reset();
+      end
+      begin
+        @(posedge ring_sel);
+        first_cycle = u_ring.edge_time + ring_period;
+      end
+    join
+    if (first_cycle - last_low_edge - edge_number * ring_period > 1.0
+        || first_cycle - last_low_edge - edge_number * ring_period < -1.0) begin
+      fail($sformatf("%s: cycle 0 at %0.1f ns", what, first_cycle));
+    end
+    expect_reset_registers(threshold, what);
+  endtask
+
+  task automatic frames_across_release();
+    logic [31:0] value;
+    int offset;
+
+    release_in_frame(6);
+    release_in_frame(20);
+
+    for (int edge_number = 1; edge_number <= 5; edge_number++) begin
+      value = 32'h0000_C0D0 + 32'(edge_number);
+      offset = edge_number < PORT_FIRST_EDGE ? PORT_FIRST_EDGE - edge_number : 0;
+      frame_at_edge(edge_number, write_from_cycle(offset, value),
+                    edge_number >= FIRST_FRAME_EDGE ? value : '0,
+                    $sformatf("THRESHOLD write at ring_clk edge %0d after rst_n", edge_number));
+    end
+
+    // A write of zeros to ID, taken from its second or third cycle, is a read
+    // of ID, which the host would see on ring_out.
+    for (int edge_number = 1; edge_number < PORT_FIRST_EDGE; edge_number++) begin
+      frame_at_edge(edge_number, {1'b1, ADDR_ID, 64'd0}, '0,
+                    $sformatf("ID write at ring_clk edge %0d after rst_n", edge_number));
+    end
+    settle_after_reset();
+  endtask
+
   // rst_n released just after an adc_clk edge, with chirp_trig high at the
   // next three edges. The capture is in reset at the first two, so only the
   // third trigger starts a chirp, which a trigger at its sample 200 proves.
@@ -1705,6 +1813,9 @@ module epu_chip_tb;
     settle_after_reset();
     wait_chirps_finished(ordinal + 3);
     check_quiet("after rst_n in traffic");
+
+    // frames under way at the release and at the first five ring_clk edges
+    frames_across_release();
 
     // rst_n of the minimum length across one ring word, with soft resets set
     for (int step = 0; step < 32; step++) begin
