@@ -1940,12 +1940,115 @@ module epu_chip_tb;
     wait_stream_done();
   endtask
 
+  // PROC_RST AGAINST THE RECORD
+  // Each try ends the CTRL word that sets PROC_RST one core cycle later than
+  // the try before, starting RECORD_LEAD core cycles ahead of the irq that a
+  // calibration pass gives. The tries stop at the first that finds a new
+  // record, and every earlier one must abort its pass and keep the record
+  // whole. No core cycle is skipped, so the last aborted try is the one whose
+  // PROC_RST meets the cycle that loads the record. A sweep that starts too
+  // late or never reaches the record fails on its count.
+  localparam int RECORD_LEAD = 26;
+  localparam int RECORD_TRIES = 26;
+  localparam int RECORD_ABORTS = 20;
+
+  // Moves the ring clock by whole core cycles, so that a rising ring_clk edge
+  // falls less than one core cycle before target, and returns that edge.
+  // Whole cycles keep the ring edges as far from the core edges as the seed
+  // placed them.
+  task automatic ring_edge_before(input realtime target, output realtime edge_time);
+    realtime ahead;
+    realtime offset;
+    realtime stretch;
+
+    wait_until(target - 50.0 * ring_period);
+    @(posedge ring_clk);
+    ahead = target - $realtime;
+    offset = ahead - ring_period * $floor(ahead / ring_period);
+    stretch = core_period * $floor(offset / core_period);
+    ring_stretch = stretch;
+    edge_time = target - offset + stretch;
+  endtask
+
+  task automatic proc_reset_over_record();
+    int ordinal;
+    int aborted;
+    bit reached;
+    realtime record_delay;
+    realtime record_time;
+    realtime planned_end;
+    realtime word_end;
+    logic [31:0] kept [0:6];
+    logic [31:0] value;
+    string what;
+
+    // calibration pass, seeded and alone like every try
+    configure(repeat_scene);
+    set_ctrl(ctrl_shadow & ~STREAM_EN);
+    expect_curve(repeat_scene, 0);
+    use_samples(repeat_scene);
+    soft_reset(PROC_RST);
+    u_adc.feed(0, 1, ordinal);
+    take_repeat(ordinal);
+    record_delay = irq_time[(irq_taken - 1) % 256] - u_adc.end_time[ordinal];
+
+    // The kept record has no echo, so the figures of any try differ from it.
+    ring_write(ADDR_THRESHOLD, 32'hFFFF);
+    u_adc.feed(0, 1, ordinal);
+    take_record(repeat_scene, 0, WITHOUT_ECHO, ordinal, 1'b0);
+    for (int i = 0; i < 7; i++) begin
+      ring_read(ADDR_RES_INFO + 7'(i), kept[i]);
+    end
+    ring_write(ADDR_THRESHOLD, setup_words[repeat_scene * 16 + 2]);
+    soft_reset(PROC_RST);
+
+    aborted = 0;
+    reached = 1'b0;
+    for (int try_index = 0; try_index < RECORD_TRIES && !reached; try_index++) begin
+      u_adc.feed(0, 1, ordinal);
+      wait_chirps_started(ordinal + 1);
+      record_time = u_adc.start_time[ordinal] + (SAMPLES - 1) * adc_period + record_delay;
+      ring_edge_before(record_time + (try_index - RECORD_LEAD) * core_period, planned_end);
+      wait_until(planned_end - 40.5 * ring_period);
+      fork
+        soft_reset(PROC_RST);
+        begin
+          @(posedge ring_sel);
+          word_end = u_ring.edge_time + 40.0 * ring_period;
+        end
+      join
+      what = $sformatf("PROC_RST word end %0.1f ns before the irq", record_time - word_end);
+      if (word_end - planned_end > 1.0 || planned_end - word_end > 1.0) begin
+        fail($sformatf("%s: planned at %0.1f ns", what, planned_end));
+      end
+
+      if (irq_count > irq_taken) begin
+        note({what, ": record made"});
+        take_repeat(ordinal);
+        clear_tracker();
+        reached = 1'b1;
+      end else begin
+        aborted++;
+        for (int i = 0; i < 7; i++) begin
+          ring_read(ADDR_RES_INFO + 7'(i), value);
+          compare($sformatf("%s: record word %0d", what, i), value, kept[i]);
+        end
+        expect_status(STICKY | PASS_BUSY | MEAS_BUSY, '0, what);
+      end
+    end
+    note($sformatf("PROC_RST aborted %0d passes before the first record", aborted));
+    if (!reached || aborted < RECORD_ABORTS) begin
+      fail($sformatf("PROC_RST sweep: %0d aborted passes, record %s, so it misses the record",
+                     aborted, reached ? "reached" : "never reached"));
+    end
+  endtask
+
   task automatic test_soft_resets();
     int ordinal;
     int five;
     int next;
 
-    watchdog_limit = 14.0e6;
+    watchdog_limit = 24.0e6;
     power_up();
     load_tables();
     start_repeat();
@@ -2035,6 +2138,9 @@ module epu_chip_tb;
     expect_curve(five, 0);
     take_record(five, 0, PREDICT, ordinal + 4, 1'b1);
     wait_stream_done();
+
+    // PROC_RST in each core cycle up to the record
+    proc_reset_over_record();
     check_quiet("soft resets done");
   endtask
 
