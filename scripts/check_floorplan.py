@@ -311,26 +311,53 @@ def check_chains(nets, pins_of, components, scan_flops, faults):
                           f"such as {untied[0]}")
         return "chains not stitched yet, SCD tied to Q"
 
+    # Repair may buffer a flop's output for its functional loads, so the
+    # next scan pin can hang behind any buffer of that tree.
+    def next_stops(net, end):
+        stops = []
+        queue = [net]
+        visited = set()
+        while queue:
+            current = queue.pop()
+            if current in visited:
+                continue
+            visited.add(current)
+            if current == end:
+                stops.append(("end", None))
+                continue
+            for inst, pin in nets.get(current, []):
+                master = components[inst][0]
+                if inst in scan_flops and pin == "SCD":
+                    stops.append(("flop", inst))
+                elif pin in THROUGH and re.match(r"sg13g2_(buf|dlygate|dllrq)", master):
+                    output = pins_of[inst].get(THROUGH[pin])
+                    if output is not None:
+                        queue.append(output)
+        return stops
+
     seen = set()
     for index, net in enumerate(chain_inputs):
         end = pad_net(f"scan_out[{index}]", "c2p")
         length = 0
-        while net is not None and net != end:
-            following = None
-            for inst, pin in nets[net]:
-                master = components[inst][0]
-                if inst in scan_flops and pin == "SCD":
-                    if inst in seen:
-                        faults.append(f"scan: chain {index} meets {inst} a second time")
-                        return "chains broken"
-                    seen.add(inst)
-                    length += 1
-                    following = pins_of[inst].get("Q") or pins_of[inst].get("Q_N")
-                    break
-                if pin in THROUGH and re.match(r"sg13g2_(buf|dlygate|dllrq)", master):
-                    following = pins_of[inst].get(THROUGH[pin])
-            net = following
-        if net != end:
+        reached = False
+        while net is not None:
+            stops = next_stops(net, end)
+            if len(stops) > 1:
+                faults.append(f"scan: chain {index} forks after {length} flops")
+                return "chains broken"
+            if not stops:
+                break
+            kind, inst = stops[0]
+            if kind == "end":
+                reached = True
+                break
+            if inst in seen:
+                faults.append(f"scan: chain {index} meets {inst} a second time")
+                return "chains broken"
+            seen.add(inst)
+            length += 1
+            net = pins_of[inst].get("Q") or pins_of[inst].get("Q_N")
+        if not reached:
             faults.append(f"scan: chain {index} does not reach scan_out[{index}] after {length} flops")
     missing = scan_flops - seen
     if missing:
