@@ -51,6 +51,12 @@ routing alone, s-o 11      routing check       n/a        n/a        n/a      n/
 sign-off 12, as it stands  sign-off with GDS   0.000      0.000      +0.087   0         0      617,310 um2 cells (53.9%)   signoff_twelfth.rst
 routing alone, s-o 12      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 12 layout          signoff_twelfth.rst
 routing again, s-o 12      routing check       n/a        n/a        n/a      n/a       n/a    sign-off 12 layout          signoff_twelfth.rst
+reset mend, first layout   ECO and GDS         -0.025     -0.025     +0.032   0         0      35,433 cells                reset_faults.rst
+ECO setup margin           ECO and GDS         0.000      0.000      +0.032   0         0      625,059 um2 cells (54.0%)   reset_faults.rst
+record, mended RTL         partial sign-off    0.000      0.000      +0.032   0         n/a    625,059 um2 cells (54.0%)   reset_faults.rst
+strict antenna, mended     antenna deck, GDS   n/a        n/a        n/a      n/a       0      mended RTL's layout         antenna_strict.rst
+equivalence, mended        final netlist       n/a        n/a        n/a      n/a       n/a    mended RTL's netlist        equivalence_final.rst
+sign-off 13, not ended     sign-off, no drc    0.000      0.000      +0.032   0         n/a    625,059 um2 cells (54.0%)   signoff_thirteenth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -163,3 +169,20 @@ each ``tool:`` row to be tried, and failed on the same 54 port shapes.
 The routing-again row on sign-off 12's layout ran once more with
 version 1.6d, when the notes still asked for each ``tool:`` row to be
 tried again, and failed on the same 54 port shapes.
+The reset mend rows lay the chip out again from the RTL in which the ring
+port ignores a frame under way as it leaves reset and PROC_RST no longer
+overwrites the kept record. In the first layout the WNS and TNS columns
+are the views' own timing at slow, one window load path 0.025 ns short,
+while the sign-off command's slack check passed with +0.032 ns hold. The
+ECO's setup repair then kept 0.05 ns in hand, and the views' worst
+register path came to +0.063 ns. The record row renewed the recorded
+figures from that layout with ``--record``.
+The strict antenna and final equivalence rows ran those steps on the same
+layout, built from the inputs of commit 84f98fe.
+Sign-off 13 is the whole ``make signoff`` on a clean checkout of commit
+71ebe38, the mended RTL's layout with its recorded figures. It had not
+ended when the work stopped: every check that had ended passed but
+routing's ``tool:`` row, and its drc check was still in the kit's density
+rules, so its DRC column is empty and it has no verdict. Its own checks
+ran on the equal build of the record, with the mended floorplan check, and
+passed.

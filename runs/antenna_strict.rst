@@ -32,6 +32,8 @@ by hand, 2026-12-26         kit deck with the four     09:20        1 h 18 m  2.
 2026-12-26                  GDS (new chain ends)
 ``antenna_strict.sh``,      the same, on sign-off 8's  01:31        52 m      2.9 GB     0
 2026-12-27                  GDS (release 1.2)
+``make antenna-strict``,    the same, on the layout    19:59        2 h 29 m  2.8 GB     0
+2026-12-27                  of the mended RTL
 ==========================  =========================  ===========  ========  =========  =======
 
 The first run used the edits by hand (``sed`` on the kit's deck into a
@@ -79,3 +81,12 @@ The check was seen to fail on the small layouts of ``make
 antenna-strict-test`` (``doc/signoff.rst``), one of which the kit's deck
 passes. It is not part of ``make signoff``, so the records of sign-offs 5,
 6, 7 and 8 do not include it; this record holds its runs on their layouts.
+
+The run on the layout of the mended RTL (``reset_faults.rst``) read the
+final GDS built from the inputs of commit 84f98fe, which are those of
+sign-off 13, with four threads, while the sign-off command, CI and the
+record run shared the machine, which made it the slowest of the runs. Its
+output::
+
+    antenna_strict: /var/cache/epu-run/final/epu_chip.gds, top cell epu_chip, 4 threads
+    antenna_report: PASS, no marker in 31 rules

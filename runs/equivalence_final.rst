@@ -111,3 +111,14 @@ common                            3,067       23,605
 open                              0           0
 broken                            0           0
 ================================  ==========  ==========
+
+Layout of the mended RTL
+------------------------
+
+The chip was laid out again after the two reset faults were mended
+(``reset_faults.rst``). ``make equivalence EQUIV_STAGE=final`` ran with
+four threads on the hand-off netlist of that layout, built from the inputs
+of commit 84f98fe, which are those of sign-off 13. It took 38 s and proved
+the netlist equal to the RTL on the same terms as above, with 3,067
+compare points compared and twelve loading cells let off. Its verdict line
+stands in ``tools/logs/equivalence_final.txt``.
