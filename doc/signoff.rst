@@ -53,33 +53,37 @@ Targets
 
 Setup is timed at the slow corner and hold at the slow and fast corners.
 Power, drop and current density are taken at the typical corner, where the
-command computes the workload's power. Every figure below comes from
-sign-off 8: the whole ``make signoff`` on a clean checkout of commit
-89000a7 (``runs/signoff_eighth.rst``), and from the own checks that it
-ran on its layout. Its verdict was SIGNOFF OPEN, with routing's ``tool:``
-row the only open item. It is the release run of release 1.2, whose layout
-is sign-off 7's; release 1.1's figures are in ``runs/signoff_sixth.rst``.
+command computes the workload's power. Every figure below comes from the
+layout of sign-off 13, the whole ``make signoff`` on a clean checkout of
+commit 71ebe38 (``runs/signoff_thirteenth.rst``), the layout of the
+mended RTL. That run had not ended when the figures were taken: its drc
+check was still in the density rules, so it has no verdict and no report
+file. The slack and power figures are those the same checks gave on the
+same layout in the record run (``runs/reset_faults.rst``), the drop comes
+from sign-off 13's ir voltage files, and the own checks ran on a second
+build of the same inputs, byte for byte equal, against sign-off 13's ir
+folder. Release 1.2's figures are in ``runs/signoff_eighth.rst``.
 
 ======================  ==================  ======================  ===================================
-Target                  Limit               Check                   Sign-off 8
+Target                  Limit               Check                   Sign-off 13
 ======================  ==================  ======================  ===================================
 Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
                                                                     lockup latch borrows time
-Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +20.26 ns (slow)
-Hold, both modes        >= 0, slow and      ``slack``               +0.087 ns (shift, fast), +0.107 ns
+Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +21.97 ns (slow)
+Hold, both modes        >= 0, slow and      ``slack``               +0.032 ns (shift, fast), +0.103 ns
                         fast corners                                (func, fast)
-Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 6.34 mV (0.53%), VSS 6.99 mV
-                        1.25 x the load                             (0.58%) at 1.25 x; estimates
-Current density         70% of the DC       ``current_density.py``  43.2% of DC (VSS Metal1 rail);
+Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 7.22 mV (0.60%), VSS 6.78 mV
+                        1.25 x the load                             (0.56%) at 1.25 x; estimates
+Current density         70% of the DC       ``current_density.py``  38.8% of DC (VSS Metal1 rail);
                         limit at 1.25 x                             estimate
-core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     2.893 ns from the pad cell's
+core_clk insertion      <= 3.5 ns from      ``clock_check.tcl``     2.929 ns from the pad cell's
                         the pad                                     input (slow)
-core_clk skew           <= 0.6 ns           ``clock_check.tcl``     0.406 ns (slow)
+core_clk skew           <= 0.6 ns           ``clock_check.tcl``     0.487 ns (slow)
                                             and ``clocks``
-Utilization             53% +- 3            ``check_floorplan.py``  53.6% placed, 53.9% routed
+Utilization             53% +- 3            ``check_floorplan.py``  53.6% placed, 54.0% routed
                                             (``placement`` gives    (utilisation_pct)
                                             utilisation_pct)
-Signal layers           Metal1 to Metal5    ``signal_layers.py``    42,711 routed signal nets, all on
+Signal layers           Metal1 to Metal5    ``signal_layers.py``    43,470 routed signal nets, all on
                                             (``routing`` is a       Metal1 to Metal5
                                             ``tool:`` row)
 TM2 spacing             5 um beside lines   ``tm2_spacing.py``      0 violations among 153 wide shapes
@@ -94,14 +98,14 @@ Four-state reset        no control output   ``reset_xcheck.py``     9 outputs kn
 Checks named without an extension (``slack``, ``ir``) are the sign-off
 command's own. The others are our scripts in ``scripts/``. The insertion
 target is stated from the pad, so the clock check counts it from the pad
-cell's input. From the core_clk port it is 5.277 ns at the slow corner,
+cell's input. From the core_clk port it is 5.312 ns at the slow corner,
 because the SDC's board driver (sg13g2_buf_4) takes 2.4 ns to charge about
 1.8 pF of pad and bond pad metal.
 
 Slack by mode and corner
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The slack check of sign-off 8 times each mode at each corner with its own
+The slack check times each mode at each corner with its own
 extraction and 5% OCV. At the fast corner the kit ships the SRAM Liberty
 at 1.32 V and -55 C only, so the flow and the slack check (as its
 ``timing/*/fast_1p32V_m40C/sta.tcl`` scripts show) read that view beside
@@ -110,12 +114,12 @@ the cells' and pads' -40 C views. Its worst slack, in ns:
 =====  ===============  ======  ======
 Mode   Corner           Setup   Hold
 =====  ===============  ======  ======
-func   slow_1p08V_125C  0.000   +0.334
-func   typ_1p20V_25C    0.000   +0.194
-func   fast_1p32V_m40C  0.000   +0.107
-shift  slow_1p08V_125C  +20.26  +0.310
-shift  typ_1p20V_25C    +23.02  +0.205
-shift  fast_1p32V_m40C  +23.64  +0.087
+func   slow_1p08V_125C  0.000   +0.309
+func   typ_1p20V_25C    0.000   +0.184
+func   fast_1p32V_m40C  0.000   +0.103
+shift  slow_1p08V_125C  +21.97  +0.315
+shift  typ_1p20V_25C    +23.00  +0.117
+shift  fast_1p32V_m40C  +23.63  +0.032
 =====  ===============  ======  ======
 
 Func setup is 0.000 ns wherever a scan lockup latch borrows time. The path
@@ -271,16 +275,17 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-The worst element of each layer in sign-off 8 is given in the next
-section.
+The worst element of each layer on sign-off 13's layout is given in the
+next section.
 
 IR drop and current density at the peak workload
 ------------------------------------------------
 
 The power and ir checks load the grid with the chip's power over one pass
 of the workload bench, the busiest stretch of a measurement. Every figure
-in this section comes from sign-off 8, at the typical corner
-(typ_1p20V_25C) in func mode.
+in this section comes from the layout of sign-off 13, at the typical
+corner (typ_1p20V_25C) in func mode: the power from the record run on
+that layout, the drop from sign-off 13's ir files.
 
 Power window
 ~~~~~~~~~~~~
@@ -292,8 +297,8 @@ FIGURE power_from_ns and FIGURE power_to_ns in ``bench/run.test=workload.log``.
 ========  ============  =========================================
 Bound     Time          Note
 ========  ============  =========================================
-From      4,776,537 ns  last accumulated sample of a measurement
-To        4,941,735 ns  its record
+From      4,776,590 ns  last accumulated sample of a measurement
+To        4,941,780 ns  its record
 Length    165,198 ns    16,520 core_clk cycles
 ========  ============  =========================================
 
@@ -308,18 +313,18 @@ the split of the SRAMs:
 ================  ==========  ===================================
 Part              Power (mW)  Rail
 ================  ==========  ===================================
-Standard cells    32.00       VDD and VSS
-SRAMs, 12         41.69       VDD and VSS; estimate
-Core load         73.69       VDD and VSS, as the ir check loads
+Standard cells    32.27       VDD and VSS
+SRAMs, 12         41.76       VDD and VSS; estimate
+Core load         74.03       VDD and VSS, as the ir check loads
                               each; estimate
 Pads              6.21        pads' own, left out of the ir check
-Total             79.91       power_mw; estimate
+Total             80.25       power_mw; estimate
 ================  ==========  ===================================
 
 =========================================  ==========  ==========
 SRAMs, estimates                           Macro       Power (mW)
 =========================================  ==========  ==========
-FFT banks ``u_fft.u_bank0`` to ``bank3``   1P_1024x64  36.55
+FFT banks ``u_fft.u_bank0`` to ``bank3``   1P_1024x64  36.62
 Twiddle table ``u_tables.u_twid``          1P_1024x32  3.91
 Curve, map and window tables               1P_1024x32  1.03
 Accumulators ``u_acc.u_acc0`` to ``acc3``  2P_1024x32  0.21
@@ -360,16 +365,17 @@ estimates, since the core load includes the SRAMs' estimated power.
 =====  ================  =================  =====  ==============================================
 Rail   Drop at 1 x       Drop at 1.25 x     Limit  Worst pin
 =====  ================  =================  =====  ==============================================
-VDD    5.07 mV (0.42%)   6.34 mV (0.53%)    2%     ``clk_spine_free_north_east`` (2129.5, 2263.7)
-VSS    5.59 mV (0.47%)   6.99 mV (0.58%)    2%     ``clk_branch_pass`` (1379.3, 1632.6)
+VDD    5.78 mV (0.48%)   7.22 mV (0.60%)    2%     ``clk_delay_37`` (2114.0, 2264.5)
+VSS    5.42 mV (0.45%)   6.78 mV (0.56%)    2%     a filler's pin at (1394.4, 1633.0)
 =====  ================  =================  =====  ==============================================
 
-The drop at 1 x is the ir check's item text. ``make ir-picture``
+The drop at 1 x is the worst pin of the ir check's voltage file of each
+rail, as the check's analysis log also gives it. ``make ir-picture``
 (``scripts/ir_picture.py``) draws the VDD drop from ``ir/VDD.voltage.csv``:
 
 .. figure:: ../runs/ir_vdd.png
 
-   VDD drop of sign-off 8 at the workload's load. Each pixel (9.5 um) shows
+   VDD drop of sign-off 13 at the workload's load. Each pixel (9.5 um) shows
    its worst pin, grey holds no pin and the cross marks the worst pin. The
    blank rectangles are the SRAMs.
 
@@ -381,8 +387,8 @@ y = 1,633 um, with ``clk_branch_pass``, ``clk_branch_free``,
 Current density at 1.25 times the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make current-density`` ran on sign-off 8's folder as one of the own
-checks. It passed with no element over 70% of the DC limit at 1.25 times
+``make current-density`` ran on sign-off 13's folder, from the second
+build of the same inputs. It passed with no element over 70% of the DC limit at 1.25 times
 the load. The table gives the worst element of each layer, as a share of
 the DC limit. The shares are estimates, since the currents include the
 SRAMs' estimated power.
@@ -390,15 +396,15 @@ SRAMs' estimated power.
 ==============  ==========  ==========  ==================================================
 Layer           VDD         VSS         Worst element
 ==============  ==========  ==========  ==================================================
-Metal1          28.3%       43.2%       VSS rail at (1357 to 1362, 1633), 0.44 um wide
-Via1 to Via4    6.2%        9.5%        VSS stack at (1353, 1633), 5 cuts each
+Metal1          28.7%       38.8%       VSS rail at (1361 to 1365, 1633), 0.44 um wide
+Via1 to Via4    6.3%        8.5%        VSS stack at (1353, 1633), 5 cuts each
 Metal5          14.9%       10.4%       VDD strap over a macro at (1873 to 1894, 2693), 2 um
-TopVia1         22.1%       22.9%       VSS at (2140, 2777), 2 cuts
-TopMetal1       10.6%       13.2%       VSS east ring at (2887, 1775 to 1781), 4.1 um strip
-TopVia2         2.3%        2.6%        VSS west link's array at its feed point, 60 cuts
+TopVia1         22.3%       23.0%       VSS at (565, 1742), 2 cuts
+TopMetal1       10.8%       13.5%       VSS west ring at (386, 1876 to 1882), 4.1 um strip
+TopVia2         2.3%        2.7%        VSS west link's array at its feed point, 60 cuts
 TopMetal2       12.7%       13.4%       VSS north link finger beside its feed point, 4.6 um
                                         strip
-Pad metal       3.3%        1.0%        VDD west pad's TopMetal2 pin beside its link,
+Pad metal       3.3%        1.1%        VDD west pad's TopMetal2 pin beside its link,
                                         3.75 um strip
 ==============  ==========  ==========  ==================================================
 
