@@ -7,7 +7,7 @@ rebuilt the chip from the committed files to GDS with seal ring and fill,
 ECO included, wrote the hand-off views, and started ``signoff run
 signoff/epu_chip.toml`` whole with the command's version 1.6d, after which
 it runs every own check. It started at 20:20:41 UTC on 2026-12-27 and had
-not ended at 00:05 UTC on 2026-12-28, when the work stopped and the run
+not ended at 00:18 UTC on 2026-12-28, when the work stopped and the run
 with it. Synthesis, the layout stages and the views took 16 minutes. The
 strict antenna check, CI twice and the byte comparisons below shared the
 machine for parts of the run.
@@ -36,7 +36,7 @@ Verdict
 The run has no verdict. Every check that had ended passed but routing,
 which is open on its ``tool:`` row alone. The drc check had run the kit's
 main and extra rule decks, and its density deck, started at 20:58, was
-still running at 00:05, in rule M2Fil.h (Metal2 coverage over 800 x 800
+still running at 00:18, in rule M2Fil.h (Metal2 coverage over 800 x 800
 um windows), with the rest of the window rules of Metal2 to Metal5, the
 TopMetal rules and the slit rules still to come. The deck runs on one
 core. Its rules over the whole die and over 800 x 800 um windows took 18
