@@ -1,5 +1,9 @@
 include = "signoff/epu_chip.limits.toml"
 design = "design.json"
+# The kit's density deck runs on one core and took 100 to 180 minutes on
+# this die, by the machine's load; four times every tool's time-out gives
+# it four hours.
+patience = 4
 
 [files]
 synth = "build/synth/epu_chip.v"
