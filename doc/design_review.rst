@@ -8,9 +8,11 @@ status column names the run of the closing layout that covers each
 finding. That run is sign-off 13: the whole ``make signoff`` on a clean
 checkout of commit 71ebe38 (``runs/signoff_thirteenth.rst``), on the
 layout of the mended RTL. Every check named below that belongs to the
-sign-off command passed in it. Its drc check had not ended when the work
-stopped, so the run has no verdict, and its own checks ran on a second
-build of the same inputs, byte for byte equal, against its ir folder.
+sign-off command passed in it. Its drc check ended in an error, since the
+kit's density deck had not finished within its time-out, so the run's
+verdict is SIGNOFF FAIL, and its own checks, with the mended floorplan
+check, ran on a second build of the same inputs, byte for byte equal,
+against its folder.
 Sign-off 13's bench check ran every bench run named below on the RTL, and
 its gatesim check ran them again on the synthesized and final netlists.
 Sign-offs 8 to 12 on release 1.2's layout (``runs/signoff_eighth.rst`` to

@@ -56,20 +56,19 @@ Power, drop and current density are taken at the typical corner, where the
 command computes the workload's power. Every figure below comes from the
 layout of sign-off 13, the whole ``make signoff`` on a clean checkout of
 commit 71ebe38 (``runs/signoff_thirteenth.rst``), the layout of the
-mended RTL. That run had not ended when the figures were taken: its drc
-check was still in the density rules, so it has no verdict and no report
-file. The slack and power figures are those the same checks gave on the
-same layout in the record run (``runs/reset_faults.rst``), the drop comes
-from sign-off 13's ir voltage files, and the own checks ran on a second
-build of the same inputs, byte for byte equal, against sign-off 13's ir
-folder. Release 1.2's figures are in ``runs/signoff_eighth.rst``.
+mended RTL. Its verdict is SIGNOFF FAIL on the drc check alone, whose
+density deck had not finished within the time-out, so no DRC rule was
+judged on this layout. The slack and power figures are from its report,
+the drop from its ir voltage files, and the own checks, with the mended
+floorplan check, ran on a second build of the same inputs, byte for byte
+equal, against sign-off 13's folder. Release 1.2's figures are in ``runs/signoff_eighth.rst``.
 
 ======================  ==================  ======================  ===================================
 Target                  Limit               Check                   Sign-off 13
 ======================  ==================  ======================  ===================================
 Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
                                                                     lockup latch borrows time
-Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +21.97 ns (slow)
+Setup, shift mode       WNS >= 0 at 50 ns   ``slack``               +20.38 ns (slow)
 Hold, both modes        >= 0, slow and      ``slack``               +0.032 ns (shift, fast), +0.103 ns
                         fast corners                                (func, fast)
 Static IR drop          2% of 1.2 V at      ``ir`` (1.6% at 1 x)    VDD 7.22 mV (0.60%), VSS 6.78 mV
@@ -117,7 +116,7 @@ Mode   Corner           Setup   Hold
 func   slow_1p08V_125C  0.000   +0.309
 func   typ_1p20V_25C    0.000   +0.184
 func   fast_1p32V_m40C  0.000   +0.103
-shift  slow_1p08V_125C  +21.97  +0.315
+shift  slow_1p08V_125C  +20.38  +0.315
 shift  typ_1p20V_25C    +23.00  +0.117
 shift  fast_1p32V_m40C  +23.63  +0.032
 =====  ===============  ======  ======

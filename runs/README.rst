@@ -56,7 +56,7 @@ ECO setup margin           ECO and GDS         0.000      0.000      +0.032   0 
 record, mended RTL         partial sign-off    0.000      0.000      +0.032   0         n/a    625,059 um2 cells (54.0%)   reset_faults.rst
 strict antenna, mended     antenna deck, GDS   n/a        n/a        n/a      n/a       0      mended RTL's layout         antenna_strict.rst
 equivalence, mended        final netlist       n/a        n/a        n/a      n/a       n/a    mended RTL's netlist        equivalence_final.rst
-sign-off 13, not ended     sign-off, no drc    0.000      0.000      +0.032   0         n/a    625,059 um2 cells (54.0%)   signoff_thirteenth.rst
+sign-off 13, drc time-out  sign-off, no drc    0.000      0.000      +0.032   0         n/a    625,059 um2 cells (54.0%)   signoff_thirteenth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -180,9 +180,9 @@ figures from that layout with ``--record``.
 The strict antenna and final equivalence rows ran those steps on the same
 layout, built from the inputs of commit 84f98fe.
 Sign-off 13 is the whole ``make signoff`` on a clean checkout of commit
-71ebe38, the mended RTL's layout with its recorded figures. It had not
-ended when the work stopped: every check that had ended passed but
-routing's ``tool:`` row, and its drc check was still in the kit's density
-rules, so its DRC column is empty and it has no verdict. Its own checks
-ran on the equal build of the record, with the mended floorplan check, and
-passed.
+71ebe38, the mended RTL's layout with its recorded figures. It ended in
+SIGNOFF FAIL: every check passed but routing's ``tool:`` row and drc,
+whose density deck had not finished in its 180 minutes, so its DRC column
+is empty. Its own floorplan check failed on the buffered chain link; the
+own checks, with the mended floorplan check, ran on the equal build of
+the record and passed.
