@@ -57,6 +57,7 @@ record, mended RTL         partial sign-off    0.000      0.000      +0.032   0 
 strict antenna, mended     antenna deck, GDS   n/a        n/a        n/a      n/a       0      mended RTL's layout         antenna_strict.rst
 equivalence, mended        final netlist       n/a        n/a        n/a      n/a       n/a    mended RTL's netlist        equivalence_final.rst
 sign-off 13, drc time-out  sign-off, no drc    0.000      0.000      +0.032   0         n/a    625,059 um2 cells (54.0%)   signoff_thirteenth.rst
+sign-off 14, patience 4    sign-off with GDS   0.000      0.000      +0.032   0         0      625,059 um2 cells (54.0%)   signoff_fourteenth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.
@@ -186,3 +187,9 @@ whose density deck had not finished in its 180 minutes, so its DRC column
 is empty. Its own floorplan check failed on the buffered chain link; the
 own checks, with the mended floorplan check, ran on the equal build of
 the record and passed.
+
+Sign-off 14 is the whole ``make signoff`` on a clean checkout of commit
+7d81eb7, which gives the command's tools four times their base time-out.
+Its layout equals sign-off 13's byte for byte. The density deck ended in
+209 minutes, drc passed, and the verdict was SIGNOFF OPEN on routing's
+``tool:`` row alone; every own check passed.
