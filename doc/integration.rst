@@ -186,15 +186,16 @@ Hand-off views
 
 ``make views`` writes the views from the final layout in ``build/final``,
 the DEF and GDS that sign-off reads, into ``build/views``. The views of
-the mended RTL's layout are those of sign-off 13, on commit 71ebe38
-(``runs/signoff_thirteenth.rst``). Those of release 1.2 come from
+the mended RTL's layout are those of sign-off 14, on commit 7d81eb7
+(``runs/signoff_fourteenth.rst``), byte for byte equal to those of
+sign-off 13 on commit 71ebe38. Those of release 1.2 come from
 sign-off 8 on commit 89000a7 (``runs/signoff_eighth.rst``), and those of
 release 1.1 from sign-off 6 on commit 208df8c
 (``runs/signoff_sixth.rst``). Each corner's
 timing view is written in a session that loads that corner alone, because
 a session with several corners gives the fast view the slow corner's
 clock-to-output.
-In the views of sign-off 13, the first entry of irq's cell_rise table
+In the views of sign-off 14, the first entry of irq's cell_rise table
 reads 6.84 ns in the slow view, 4.11 ns in the typical and 2.73 ns in the
 fast, so each view carries its own corner's delays.
 

@@ -54,17 +54,15 @@ Targets
 Setup is timed at the slow corner and hold at the slow and fast corners.
 Power, drop and current density are taken at the typical corner, where the
 command computes the workload's power. Every figure below comes from the
-layout of sign-off 13, the whole ``make signoff`` on a clean checkout of
-commit 71ebe38 (``runs/signoff_thirteenth.rst``), the layout of the
-mended RTL. Its verdict is SIGNOFF FAIL on the drc check alone, whose
-density deck had not finished within the time-out, so no DRC rule was
-judged on this layout. The slack and power figures are from its report,
-the drop from its ir voltage files, and the own checks, with the mended
-floorplan check, ran on a second build of the same inputs, byte for byte
-equal, against sign-off 13's folder. Release 1.2's figures are in ``runs/signoff_eighth.rst``.
+layout of sign-off 14, the whole ``make signoff`` on a clean checkout of
+commit 7d81eb7 (``runs/signoff_fourteenth.rst``), the layout of the
+mended RTL. Its verdict is SIGNOFF OPEN, on routing's ``tool:`` row
+alone. The slack and power figures are from its report, the drop from its
+ir voltage files, and the rest from its own checks. Release 1.2's figures
+are in ``runs/signoff_eighth.rst``.
 
 ======================  ==================  ======================  ===================================
-Target                  Limit               Check                   Sign-off 13
+Target                  Limit               Check                   Sign-off 14
 ======================  ==================  ======================  ===================================
 Setup, func mode        WNS >= 0 at 10 ns   ``slack``               0.000 ns at every corner, where a
                                                                     lockup latch borrows time
@@ -92,6 +90,11 @@ Scan chains             every chain shifts  ``scan_shift_sim.py``   4 chains, 1,
                                                                     mismatches
 Four-state reset        no control output   ``reset_xcheck.py``     9 outputs known from 200 ns to
                         is X after reset                            5,200 ns, RTL and netlist
+DRC                     no marker: kit's    ``drc``                 no marker; 958 Pad.fR markers
+                        main, extra and                             inside the kit's pad cells and bond
+                        density rules                               pad noted, not counted
+LVS                     clean               ``lvs``                 every cell, port and connection
+                                                                    matches
 ======================  ==================  ======================  ===================================
 
 Checks named without an extension (``slack``, ``ir``) are the sign-off
@@ -149,6 +152,10 @@ GDS. The extra rules are set in the configuration (``decks.extra_rules``),
 since the command leaves them out of a design of over 10,000 cells by
 default. They first ran on the release 1.0 layout, and their slit rule
 led to the pad links' fingers (``runs/drc_extra_release.rst``).
+The density rules run on one core and took 209 minutes in sign-off 14.
+``patience = 4`` in the configuration gives each of the command's tools
+four times its base time-out, 240 minutes for a deck; with the default of
+3, sign-off 13 stopped them at 180 minutes on the same layout.
 
 Own checks
 ----------
@@ -274,7 +281,7 @@ wrong header fails the check. We saw it fail on these inputs:
   value is read for the layer" for Metal3, Metal4 and Metal5.
 - A folder with no ir files: "cannot run".
 
-The worst element of each layer on sign-off 13's layout is given in the
+The worst element of each layer on sign-off 14's layout is given in the
 next section.
 
 IR drop and current density at the peak workload
@@ -282,9 +289,9 @@ IR drop and current density at the peak workload
 
 The power and ir checks load the grid with the chip's power over one pass
 of the workload bench, the busiest stretch of a measurement. Every figure
-in this section comes from the layout of sign-off 13, at the typical
-corner (typ_1p20V_25C) in func mode: the power from the record run on
-that layout, the drop from sign-off 13's ir files.
+in this section comes from the layout of sign-off 14, at the typical
+corner (typ_1p20V_25C) in func mode: the power from its power check, the
+drop from its ir files.
 
 Power window
 ~~~~~~~~~~~~
@@ -374,7 +381,7 @@ rail, as the check's analysis log also gives it. ``make ir-picture``
 
 .. figure:: ../runs/ir_vdd.png
 
-   VDD drop of sign-off 13 at the workload's load. Each pixel (9.5 um) shows
+   VDD drop of sign-off 14 at the workload's load. Each pixel (9.5 um) shows
    its worst pin, grey holds no pin and the cross marks the worst pin. The
    blank rectangles are the SRAMs.
 
@@ -386,8 +393,8 @@ y = 1,633 um, with ``clk_branch_pass``, ``clk_branch_free``,
 Current density at 1.25 times the load
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``make current-density`` ran on sign-off 13's folder, from the second
-build of the same inputs. It passed with no element over 70% of the DC limit at 1.25 times
+``make current-density`` ran on sign-off 14's folder as its own check. It
+passed with no element over 70% of the DC limit at 1.25 times
 the load. The table gives the worst element of each layer, as a share of
 the DC limit. The shares are estimates, since the currents include the
 SRAMs' estimated power.

@@ -189,7 +189,7 @@ last changed in 43d3052 (4,099 flops). After the echo_clk register moved to
 the rising edge in test mode (commit bce1c9a), both checks passed again on
 the placed and the routed netlists of commit 6c0d413; the chain lengths of
 that run differ from the table by a flop or two. On the layout of the mended RTL
-(4,100 flops, ``runs/signoff_thirteenth.rst``) the scan check passed on
+(4,100 flops, ``runs/signoff_fourteenth.rst``) the scan check passed on
 the hand-off netlist with four chains of 1,025 flops, with 3, 3, 3 and 4
 lockup latches, each ending on the second stage of a reset synchroniser,
 and 1,089 bits checked on each with no mismatch. The netlist was synthesized with
