@@ -256,13 +256,32 @@ def dropout():
                  truth={"echo": [500.2, 500.2, None, 500.2, 530.6]})
 
 
+def plateau():
+    # A single full-scale sample, as an ADC glitch gives, has a flat spectrum,
+    # so L is the same in most runs of three bins. The map masks every bin but
+    # k and its two neighbours, which it lowers by 3 dB, so k is the only
+    # candidate while L[k-1] = L[k] = L[k+1]: the offset must be zero.
+    gauge = K_BAND
+    spike = np.zeros(model.SAMPLES, dtype=np.int64)
+    spike[model.SAMPLES // 2] = 32767
+    levels = model.run([spike], model.Setup(chirps=1), 1, model.Tables.default())[0].levels
+    k = next(k for k in range(1000, model.BINS - 1) if levels[k - 1] == levels[k] == levels[k + 1])
+    stored = [65535] * model.BINS
+    stored[k - 1] = stored[k + 1] = curve_units(3)
+    stored[k] = 0
+    map_words = model.pack_halves(stored[0::2], stored[1::2])
+    threshold = levels[k] - curve_units(10)
+    setup = standard_setup(gauge, 1, threshold, model.CTRL_MAP_EN)
+    return Scene("plateau", [spike], setup, 1, map_words, {"echo": [k]})
+
+
 def build_scenes():
     return [workload(),
             full_scale("avg64", 64, 64, 1, 201),
             full_scale("avg1", 1, 2, 2, 211),
             scale("scale1", 1), scale("scale16", 16), scale("scale5", 5),
             modes("modes_first", largest=False), modes("modes_largest", largest=True),
-            noecho(), quiet(), flank(), halfbin(), sweep(), dropout()]
+            noecho(), quiet(), flank(), plateau(), halfbin(), sweep(), dropout()]
 
 
 # FILES

@@ -360,6 +360,35 @@ def mutant_flank():
         return check_flank()
 
 
+# PLATEAU
+def interpolate_plateau_guard(levels, k):
+    # The guard's second strict test made >=, with the divider's 255 for 0 / 0.
+    if 0 < k < model.BINS - 1:
+        a, b, c = levels[k - 1], levels[k], levels[k + 1]
+        if b >= a and b >= c and (b > a or b >= c):
+            num, den = c - a, 2 * b - a - c
+            delta = 255 if den == 0 else (128 * abs(num)) // den
+            return 256 * k + (-delta if num < 0 else delta)
+    return 256 * k
+
+
+def check_plateau():
+    scene = cases.plateau()
+    result = scene.run()[0]
+    k, levels = result.echo, result.levels
+    if k != scene.truth["echo"][0]:
+        return Outcome(False, f"chose {k} for bin {scene.truth['echo'][0]}")
+    if not levels[k - 1] == levels[k] == levels[k + 1]:
+        return Outcome(False, f"L = {levels[k - 1:k + 2]} around bin {k} is not flat")
+    ok = result.position == 256 * k
+    return Outcome(ok, f"bin {k} with L = {levels[k]} on both sides, P = {result.position}")
+
+
+def mutant_plateau():
+    with patched(model, "interpolate", interpolate_plateau_guard):
+        return check_plateau()
+
+
 # SELECTION
 def check_selection():
     problems = []
@@ -503,6 +532,7 @@ CHECKS = [
     ("halfbin", check_halfbin, mutant_halfbin, "no window-centre correction"),
     ("sweep", check_sweep, mutant_sweep, "BETA = 0"),
     ("flank", check_flank, mutant_flank, "interpolation without the guard"),
+    ("plateau", check_plateau, mutant_plateau, "guard with b >= c in place of b > c"),
     ("selection", check_selection, mutant_selection, "threshold compared with >"),
     ("tracker", check_tracker, mutant_tracker, "no echo keeps the tracker valid"),
     ("cases", check_cases, mutant_cases, "one bit flipped in sweep/record.hex"),

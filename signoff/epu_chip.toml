@@ -154,3 +154,11 @@ VDD = [["TopMetal2", 2903.760, 1567.310], ["TopMetal2", 1047.990, 2907.240],
 VSS = [["TopMetal2", 2877.760, 1678.320], ["TopMetal2", 1238.770, 2881.240],
        ["TopMetal2", 2225.755, 2881.240], ["TopMetal2", 1140.370, 377.120],
        ["TopMetal2", 2275.970, 377.120], ["TopMetal2", 377.120, 1762.270]]
+
+# FAULTS
+# A fault of one line in the RTL that only a chosen bin with flat
+# neighbours on the unmapped curve shows at the pins.
+
+[[fault]]
+patch = "tests/faults/plateau_guard.patch"
+fails = "bench:run/test=modes"

@@ -1335,6 +1335,7 @@ module epu_chip_tb;
     int first;
     int largest;
     int flank;
+    int plateau;
     int quiet;
 
     watchdog_limit = 12.0e6;
@@ -1344,6 +1345,7 @@ module epu_chip_tb;
     load_scene("modes_first", first);
     load_scene("modes_largest", largest);
     load_scene("flank", flank);
+    load_scene("plateau", plateau);
     load_scene("quiet", quiet);
 
     configure(noecho);
@@ -1360,6 +1362,10 @@ module epu_chip_tb;
     // the flank of a stored false echo, with the map
     configure(flank);
     measure(flank, 0, setup_of(flank, 7), FROM_MODEL, 1'b0);
+
+    // a chosen bin whose unmapped neighbours equal it, so the offset is zero
+    configure(plateau);
+    measure(plateau, 0, setup_of(plateau, 7), FROM_MODEL, 1'b0);
 
     // a weak echo over eight chirps, whose floor is clamped to 0 in some bins
     configure(quiet);
