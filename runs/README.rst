@@ -59,6 +59,7 @@ equivalence, mended        final netlist       n/a        n/a        n/a      n/
 sign-off 13, drc time-out  sign-off, no drc    0.000      0.000      +0.032   0         n/a    625,059 um2 cells (54.0%)   signoff_thirteenth.rst
 sign-off 14, patience 4    sign-off with GDS   0.000      0.000      +0.032   0         0      625,059 um2 cells (54.0%)   signoff_fourteenth.rst
 plateau scene, fault       bench, faults       n/a        n/a        n/a      n/a       n/a    RTL of 697a87b              plateau_fault.rst
+sign-off 15, plateau       sign-off with GDS   0.000      0.000      +0.032   0         0      625,059 um2 cells (54.0%)   signoff_fifteenth.rst
 =========================  ==================  =========  =========  =======  ========  =====  ==========================  =============================
 
 Synthesis slack is the tool's estimate before repair, with ideal clocks.

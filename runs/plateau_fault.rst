@@ -32,3 +32,6 @@ Runs, all on 2026-12-28 on commit 594deaf's files:
   ``tests/faults/plateau_guard.patch`` in ``signoff/epu_chip.toml``: the
   check passed in 122 s, ``caught by bench:run/test=modes: BENCH FAIL 2
   errors``.
+
+The whole sign-off on this commit, with the faults check in it, is
+``signoff_fifteenth.rst``.
